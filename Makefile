@@ -1,0 +1,49 @@
+# ==============================================================================
+# Makefile
+# Build, test and sign-off targets of ernak_mgs
+# ==============================================================================
+
+SHELL   := /bin/bash
+PYTHON  ?= python3
+CONFIG  := signoff/ernak_mgs.toml
+SIGNOFF := signoff run $(CONFIG)
+
+include flow/flow.mk
+
+.PHONY: ci test tables model vectors bench function early model-selftest
+
+# ------------------------------------------------------------------------------
+# Generated sources and the reference model
+# ------------------------------------------------------------------------------
+
+# The ROM tables and the bench data are committed; these targets remake them
+# and fail if the committed copies differ.
+tables:
+	$(PYTHON) scripts/gen_tables.py --check
+
+vectors:
+	$(PYTHON) tests/cases/generate.py --check
+
+model:
+	$(PYTHON) -m model.check_lanes
+
+# ------------------------------------------------------------------------------
+# Sign-off groups
+# ------------------------------------------------------------------------------
+
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+function:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function
+
+early: flow-place
+	$(SIGNOFF) --early $(FLOW_RESULTS)/3_place.odb
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+test: tables vectors model function
+
+ci: test flow-place early check-floorplan check-floorplan-selftest

@@ -1,0 +1,521 @@
+.. ============================================================================
+.. specification.rst
+.. Ernak-MGS block specification
+.. ============================================================================
+
+=========================
+Ernak-MGS specification
+=========================
+
+1 Design
+========
+
+Ernak-MGS is the measurement-gap SSB synchronizer of an NR non-terrestrial
+handset modem. The handset has a single receiver, which retunes to a target
+satellite cell during scheduled measurement gaps. During a gap the block
+captures four SSB windows of the target cell from the DFE stream at
+ephemeris-predicted times. After the gap it searches them for PSS timing, PSS
+identity and residual Doppler. Around the gap it parks the serving tracking
+loops and restores them, advanced over the gap, before the first symbol after
+retune.
+
+The block is flat in ASAP7, closed at 1105.92 MHz, with about 50,000 cells
+and 12 SRAM macros. Samples flow from west to east:
+
+1. The front end (dfe_clk) decimates the two-antenna stream by 16 to 7.68
+   Msps, scales it to 8-bit I/Q and packs the gated windows into 64-bit words.
+2. The capture store holds four windows of 1,024 samples.
+3. The correlator reads one window at a time, sums sample pairs to 3.84 Msps,
+   derotates by four Doppler hypotheses and correlates ``LANES`` timing
+   hypotheses at once against the three sign-quantized PSS.
+4. The energy combiner adds the energies of both antennas, accumulates them
+   per PSS, timing and Doppler bin across windows and gaps, and keeps a
+   four-entry peak list.
+5. Results leave over the register ring. The serving-state engine exchanges
+   tracking state with the tracking block over the east port.
+
+Ports, registers and the ring protocol are given in *Ernak-MGS interface*.
+This document defines the behaviour behind them and derives the main sizes
+and margins.
+
+2 Parameters
+============
+
+The design has one parameter.
+
+.. table:: Parameters
+
+   ========  =======  =======  ===============================================
+   Name      Range    Value    Effect
+   ========  =======  =======  ===============================================
+   LANES     12-20    16       timing hypotheses correlated at once
+   ========  =======  =======  ===============================================
+
+The passes per window are P = ceil(256 / LANES), 16 at LANES = 16.
+
+3 Clocks
+========
+
+core_clk (904.2 ps) runs the capture store, the correlator, the energy
+combiner, the serving-state engine, the gap sequencer and the core side of
+the register shadow. dfe_clk (8137.8 ps, 9 x core_clk, edges aligned every
+ninth core_clk edge) runs the front end. ring_clk (4000 ps, asynchronous)
+runs the ring node. In scan shift one 100 MHz tester clock (scan_clk) drives
+all three clock pins.
+
+4 Crossings and resets
+======================
+
+4.1 Crossings
+-------------
+
+Four kinds of crossing exist.
+
+.. table:: Crossings
+
+   ===================  ==================================  =================
+   Path                 Scheme                              Timing
+   ===================  ==================================  =================
+   dfe_clk to core_clk  64-bit word held 32 dfe_clk cycles  synchronous, one
+                        with a toggle beside it, edge-      core_clk period
+                        detected in core_clk; 24-bit stamp
+                        held for the window
+   core_clk to dfe_clk  levels: capture enable, gain        synchronous, one
+                                                            core_clk period
+   ring_clk to core_clk four-phase request and acknowledge  set_max_delay of
+   and back             over two-flop synchronizers, data   one destination
+                        held while the request is up        period
+   reset and status     two-flop synchronizer per bit       as above
+   ===================  ==================================  =================
+
+The dfe_clk and core_clk crossing is flop to flop with at most two gates,
+because the word and the toggle come from registers and go into registers.
+Its launch and capture registers are placed together on the east side of the
+front end.
+
+The four-phase channels between ring_clk and core_clk are: the write channel
+(ring to core: 8-bit address and 32-bit data), the report channel (core to
+ring: the results report) and the energy channel (core to ring: one energy
+word and its address). In each, the sender raises the request with its data
+already stable and holds the data until the acknowledge has risen; the
+receiver takes the data when it sees the request and raises the acknowledge;
+the sender drops the request; the receiver drops the acknowledge. While
+either domain is in reset, both ends of every channel are held idle.
+
+4.2 Resets
+----------
+
+Each reset input passes only through a two-flop reset synchronizer
+(``reset_sync``) in its own domain. Every other flop has a synchronous reset,
+because the ASAP7 scan flops have no asynchronous reset. Each domain's
+synchronized reset is also passed through a ``sync_2ff`` into the domains it
+talks to: core reset into dfe_clk and ring_clk, dfe reset into core_clk, ring
+reset into core_clk.
+
+Every clock gate's enable is ORed with its domain's synchronized reset, so
+that gated flops see clock edges during reset. Every macro chip enable resets
+inactive. What each reset alone does at the ports is given in *Ernak-MGS
+interface*, section 3.3.
+
+4.3 Minimum reset lengths
+-------------------------
+
+A reset pulse on a pin is first sampled by its own synchronizer. Because the
+pin is asynchronous, up to one cycle is lost before the first sample, then
+two cycles pass through the synchronizer, and the logic needs one edge with
+reset asserted. A clock gate adds one cycle for its latch. A reset that
+another domain must see must stay asserted, after its own synchronizer, for
+one cycle of the slow domain plus that domain's synchronizer and one edge.
+
+.. table:: Reset length derivation
+
+   ============  ==========================================  ================
+   Reset         Sum                                         Minimum
+   ============  ==========================================  ================
+   dfe_rst_n     1 + 2 + 1 dfe_clk cycles, + 1 margin        5 dfe_clk
+   core_rst_n    core: 1 + 2 + 1 + 1 (gate) = 5 core         40 core_clk
+                 cycles; dfe: 1 + 2 + 1 dfe_clk = 4 x 9 =    (36.2 ns)
+                 36 core cycles after the core synchronizer
+                 (2 cycles); ring: 4 ring_clk = 16 ns
+   ring_rst_n    ring: 1 + 2 + 1 = 4 ring_clk; core: 3 core  5 ring_clk
+                 cycles (2.7 ns) inside the fifth ring cycle (20 ns)
+   ============  ==========================================  ================
+
+5 Front end and capture
+=======================
+
+5.1 Decimation
+--------------
+
+The front end processes four real channels (I and Q of two antennas) alike.
+Let x[n] be the n-th valid 16-bit sample of a channel, counted from 0 after
+the front end leaves reset. All arithmetic below is two's complement.
+
+The CIC decimator has four integrators and four combs of 28 bits (modulo
+2^28), with a decimation of 8. For each valid sample, the integrators are
+updated from their old values:
+
+.. code-block:: text
+
+   i1 <= i1 + x[n]
+   i2 <= i2 + i1
+   i3 <= i3 + i2
+   i4 <= i4 + i3
+
+After the update for every sample with n mod 8 = 7, the value v[j] = i4 (new
+value, j = (n - 7) / 8) is taken. The combs give c[j] as the fourth
+difference of v modulo 2^28, with v[j] = 0 for j < 0:
+
+.. code-block:: text
+
+   c1[j] = v[j]  - v[j-1]
+   c2[j] = c1[j] - c1[j-1]
+   c3[j] = c2[j] - c2[j-1]
+   c[j]  = c3[j] - c3[j-1]
+
+The CIC gain is 8^4 = 2^12, so u[j] = c[j] >>> 12 (arithmetic shift) is the
+16-bit input of the half-band filter at 15.36 Msps.
+
+The half-band filter decimates by 2 with the 23 coefficients h[k] below
+(scale 2^15, h[k] = h[22 - k], odd k other than 11 are zero):
+
+.. table:: Half-band coefficients
+
+   ==========  ======  ======  ======  ======  ======  ======  ======
+   k           0, 22   2, 20   4, 18   6, 16   8, 14   10, 12  11
+   ==========  ======  ======  ======  ======  ======  ======  ======
+   h[k]        -14     122     -434    1151    -2826   10193   16384
+   ==========  ======  ======  ======  ======  ======  ======  ======
+
+Output sample s (s = 0, 1, 2, ...) is
+
+.. code-block:: text
+
+   a[s] = sum over k = 0..22 of h[k] * u[2s + 1 - k]     (u[j] = 0 for j < 0)
+
+so output s is complete once u[2s + 1] is known, that is after input sample
+16s + 15. The sum is exact (at most 36 bits). The front end has one
+time-shared multiplier per channel, which needs 7 cycles (6 coefficient pairs
+and the centre tap) of the 16 dfe_clk cycles between outputs.
+
+5.2 Gain and saturation
+-----------------------
+
+With the gain g (DFE_GAIN, 0 to 7), the 8-bit output is
+
+.. code-block:: text
+
+   y[s] = clamp(a[s] >>> (23 - g), -127, 127)
+
+At g = 0 a full-scale input maps to full scale. The clamp is symmetric, so
+-128 never occurs. The gain in force at a window's first sample applies to the
+whole window.
+
+5.3 Window gating and packing
+-----------------------------
+
+The output sample index s counts modulo 2^24 from reset. When the front end
+sees capture enable rise (a level from core_clk), the next output sample is
+the window's first sample s0, and s0 mod 2^24 is held as the window stamp.
+The front end then packs samples s0 to s0 + 1023 into 512 words and stops
+until capture enable falls and rises again. After its own reset the front end
+takes a capture enable that is already high as old, so it waits for a new
+rising edge.
+
+Word k of a window (k = 0 to 511) holds samples t = s0 + 2k and t + 1:
+
+.. table:: Packed word
+
+   =======  =====================  =======  =====================
+   Bits     Contents               Bits     Contents
+   =======  =====================  =======  =====================
+   7:0      antenna 0 I, t         39:32    antenna 0 I, t + 1
+   15:8     antenna 0 Q, t         47:40    antenna 0 Q, t + 1
+   23:16    antenna 1 I, t         55:48    antenna 1 I, t + 1
+   31:24    antenna 1 Q, t         63:56    antenna 1 Q, t + 1
+   =======  =====================  =======  =====================
+
+Each word is held for 32 dfe_clk cycles with a toggle bit beside it that
+changes when the word is loaded.
+
+5.4 Capture store
+-----------------
+
+The store holds window w in macros 2w and 2w + 1, word k in macro 2w + k / 256
+at address k mod 256. The core side registers the word and toggle, detects
+the toggle edge and writes the word. The first word of a window is written at
+address 0. Reads serve the correlator, one word a cycle. Each macro pair has
+its own clock gate.
+
+6 Search
+========
+
+6.1 Pair sum
+------------
+
+For word k of the window and each antenna a, the 3.84 Msps sample is the sum
+of the two sample times, in I and Q:
+
+.. code-block:: text
+
+   z_a[k] = x_a[2k] + x_a[2k + 1]        (9 bits, -254 to 254)
+
+6.2 Doppler derotation
+----------------------
+
+Doppler bin d (0 to 3) has the phase increment inc_d = DOPPLER_BASE + d x
+DOPPLER_STEP (modulo 2^32). In a slot that streams samples k = h0 to h0 + L -
+1, the phase of sample k is
+
+.. code-block:: text
+
+   phi[k] = inc_d * (k - h0)   (modulo 2^32)
+
+so the phase starts at zero in every slot. A constant phase does not change
+an energy. The table index is i = phi[31:24], and
+
+.. code-block:: text
+
+   C[i] = round(127 * cos(2 pi i / 256))
+   S[i] = round(127 * sin(2 pi i / 256))       (nearest, halves away from 0)
+
+The derotated sample, rounded to 7 bits, is
+
+.. code-block:: text
+
+   rI = clamp((zI * C + zQ * S + 128) >>> 8, -63, 63)
+   rQ = clamp((zQ * C - zI * S + 128) >>> 8, -63, 63)
+
+and each lane uses the sum and difference
+
+.. code-block:: text
+
+   p = rI + rQ,   q = rI - rQ        (-126 to 126)
+
+6.3 Correlation lanes
+---------------------
+
+The PSS of identity N_ID2 = n (0 to 2) is the NR sequence
+d(m) = 1 - 2 x((m + 43 n) mod 127), m = 0 to 126, with x(i + 7) = (x(i + 4) +
+x(i)) mod 2 and x(0) to x(6) = 0, 1, 1, 0, 1, 1, 1. On a 256-point grid at
+3.84 Msps, d(m) sits on frequency index m - 64, so the time-domain reference
+is
+
+.. code-block:: text
+
+   ref_n[t] = sum over m of d(m) * exp(j 2 pi (m - 64) t / 256),  t = 0..255
+
+Its sign pattern is sI_n[t] = +1 when Re ref_n[t] >= -1e-6, else -1, and sQ_n[t]
+likewise from Im. (Two imaginary parts are zero in exact arithmetic; they
+count as positive.)
+
+Hypothesis tau (0 to 255) correlates samples tau to tau + 255 of the window.
+For each PSS n and antenna a:
+
+.. code-block:: text
+
+   if sI[t] == sQ[t]:  re += sI[t] * p[tau + t];   im -= sI[t] * q[tau + t]
+   else:               re += sI[t] * q[tau + t];   im += sI[t] * p[tau + t]
+
+summed over t = 0 to 255. This equals the correlation with the conjugate of
+sI + j sQ. Each accumulate is one cycle, a conditional negate and a 16-bit add.
+Over 256 samples the sum stays within +/-32,256, so 16 bits never overflow.
+Each lane holds 3 PSS x 2 antennas x 2 = 12 accumulators.
+
+A pass p (0 to P - 1) serves hypotheses h0 = p x LANES to h0 + LANES - 1. For
+each Doppler bin d = 0, 1, 2, 3 in turn, a slot of LANES + 256 cycles streams
+samples h0 to h0 + LANES + 254 (LANES - 1 fill cycles and 256 accumulate
+cycles) and spends one cycle copying the accumulators to a shadow bank. In the
+last pass, lanes with h0 + lane > 255 are masked: they neither accumulate nor
+produce an energy write or a peak-list entry. No read leaves the window
+(sample 511 is the last, and hypothesis 255 needs samples up to 510), so
+reads of samples above 511 are not made.
+
+6.4 Energies
+------------
+
+During the next slot, two pipelined 16 x 16 squarers form, for each unmasked
+lane and PSS, the energy summed over both antennas:
+
+.. code-block:: text
+
+   E = re_0^2 + im_0^2 + re_1^2 + im_1^2              (below 2^32)
+   e = min(E >> ENERGY_SHIFT, 65535)
+
+The energy store has one 256 x 64 macro per PSS. Address tau holds four
+16-bit bins, bin d in bits 16d + 15:16d. Each energy is added into its bin
+with saturation, new = min(old + e, 65535), by a read-modify-write of the
+word. In the first window of a new accumulation, slot d = 0 of each pass
+writes the word with its own bin e and zeros in the other three, without
+reading. The ENERGY_SHIFT and DOPPLER registers are latched at the search
+start.
+
+6.5 Peak list
+-------------
+
+Each energy write offers a candidate (the new bin value, PSS, tau, d). The
+candidates of a window are offered in the order of pass, then Doppler bin,
+then tau, then PSS. The peak list keeps at most four entries in descending
+order of value. A candidate enters when the list has fewer than four entries
+or its value is above the smallest. It is placed after every entry of equal or
+larger value, and the fifth entry is dropped. The list is emptied at each
+window's search start, so each (PSS, tau, d) enters at most once per window,
+with its latest accumulated value. The report carries the list after the last
+window searched.
+
+6.6 Cycle budget
+----------------
+
+A window takes P passes of 4 slots of LANES + 256 cycles, which is 1,088 x P
+cycles (17,408 at LANES = 16). The energies of the last slot are squared and
+written after it, which adds under 200 cycles. The limit on the search of one
+window, from its start to its last energy write, is 1.03 x 1,088 x P = 17,930
+cycles at LANES = 16. The search counts these cycles and reports them as
+SEARCH_CYCLES.
+
+7 Serving state
+===============
+
+At gap start the engine takes N words (STATE_WORDS, clamped to 2 to 128) from
+``state_in`` into the 128 x 64 macro. It then advances word 0 by a 64-bit add
+of TIMING_ADV, and word 1's phase by frequency x PHASE_ADV, a 32 x 24 multiply
+done serially over 24 cycles. At gap end it streams the N words out on
+``state_out`` through a two-entry output buffer. The restore must end within
+140 core_clk cycles of the gap end edge, because the serving loops must be
+running before the first symbol after retune. At N = 128 and one word a cycle,
+this leaves 12 cycles for the gap-end event, the macro read and the output
+buffer.
+
+8 Memories
+==========
+
+The macros are the kit's fakerams, listed below.
+
+.. table:: Memories
+
+   ===============  ===============  =====  ============  ====================
+   Use              Macro            Count  Size (um)     Access
+   ===============  ===============  =====  ============  ====================
+   Capture store    fakeram_256x64   8      16.72 x 42.0  write once per 288
+                                                          core cycles, read
+                                                          each cycle in search
+   Energy           fakeram_256x64   3      16.72 x 42.0  read-modify-write
+   Serving state    fakeram7_128x64  1      16.72 x 21.6  one word a cycle
+   ===============  ===============  =====  ============  ====================
+
+Each macro is single-port, with 218 ps clock to output and 50 ps setup and
+hold. A read returns the old word. Its Liberty is typical only, so a 10%
+derate applies at every corner. Every macro input is driven straight from a
+register, and read data is registered before any logic other than the capture
+store's read multiplexer. fakeram7_128x64 ships no model, so the project
+provides one.
+
+9 Timing budgets
+================
+
+A core_clk stage has 904.2 - 27 = 877 ps, less 5% OCV, which leaves about
+700 ps of logic at SS after placement. A macro read has 218 x 1.1 = 240 ps of
+clock to output and then about 560 ps to a register. The 360 ps budgets of
+the state port leave about 500 ps inside the block. The dfe_clk and core_clk
+crossing has one core_clk period with at most two gates.
+
+The three clock ports share no cell, so hold between domains gets no common
+path credit. At FF the trees are about 195 ps, and 5% OCV costs about 19 ps.
+A direct hop between domains (about 45 ps of derated clock to QN against 1 ps
+of hold and 10 ps of uncertainty) leaves about 15 ps for the offset and spread
+of the two trees. The dfe_clk and ring_clk trees are therefore delayed at
+their roots to within 10 ps of core_clk's mean latency at FF.
+
+10 Floorplan
+============
+
+Utilization is the standard-cell area after scan replacement plus the macro
+area, over the core area less the PLL keep-out. The estimate from Liberty is
+about 5,030 um2 of scan flops (13,800 x 0.3645 um2), 1,075 um2 for the
+accumulators and 2,500 um2 for other logic, so about 8,600 um2 of standard
+cells, and 8,085 um2 of macros. At 54% the core is about 205 x 154 um. The
+outline is set from the synthesized area at RTL freeze and then fixed.
+
+.. table:: Regions (origin at the southwest corner of the core)
+
+   ==================  ========  ========  ==================================
+   Region              x (um)    y (um)    Contents
+   ==================  ========  ========  ==================================
+   PLL keep-out        0-24      0-24      nothing below M6
+   Clock root          24-38     0-24      core_clk pin and root buffer
+   Front end           0-30      24-154    dfe_frontend, crossing registers
+                                           on its east side
+   Capture store       38-123    0-87      two rows of two facing pairs
+   Correlator          123-205   0-100     derotator west, lanes east
+   Ring and sequencer  30-100    95-154    ring_node, registers, sequencer
+   Energy              100-177   96-154    three macros on the north edge
+   Serving state       177-205   100-154   fakeram7_128x64 in the northeast
+                                           corner, pins facing west
+   ==================  ========  ========  ==================================
+
+A facing pair is one macro mirrored (MY) and one in R0 with an 8 um pin
+channel between them. The keep-out is a hard placement blockage and a routing
+blockage on M1 to M5. Signals use M1 to M7, and M8 and M9 carry power. The
+grid has M1 and M2 rails, M5 and M6 straps and an M7 to M9 mesh, and is fed at
+M9 points on a 50 um pitch for each rail. For IR analysis the macros draw 3 mW
+per 256x64 and 2 mW for the 128x64, and the static drop is at most 3% per
+rail.
+
+11 Clock trees
+==============
+
+The core_clk root is at the southwest pin, so a buffered trunk on M6 and M7
+carries it to the middle of the block before the tree fans out. The SRAM clock
+pins are hung on the register tree, each leading the registers that drive its
+inputs by about 25 ps at SS and at least 15 ps at FF, so that macro hold is
+met by skew. The dfe_clk and ring_clk roots are delayed to match core_clk's
+mean latency. Insertion delay is at most 350 ps on core_clk and dfe_clk, and
+skew at most 80 ps within each domain, at every corner.
+
+12 Test
+=======
+
+Every flop is a scan flop. Synthesis maps to DFFHQN (DFFHQx4 is excluded), and
+the flow swaps each for SDFH after the floorplan. There are 16 chains, each in
+one clock domain, stitched by location after placement. No chain ends on a
+synchronizer's first stage. Clock gates are ICG cells with SE on ``scan_en``.
+In mode ``func`` scan_en is 0. In mode ``shift`` scan_clk drives all three
+clock pins and scan_en is 1.
+
+13 Units
+========
+
+13.1 Module list
+----------------
+
+Each unit is one or more modules, one module per file in ``rtl/``.
+
+.. table:: Modules
+
+   ===================  =========  ==========================================
+   Module               Clock      Function
+   ===================  =========  ==========================================
+   ernak_mgs            all        top, reset synchronizers, scan ports
+   dfe_frontend         dfe        pin registers, decimation, gain, gating,
+                                   packing, sample counter
+   capture_store        core       crossing registers, write and read of the
+                                   eight store macros, read multiplexer
+   correlator           core       pair sum, derotation, lanes, shadow bank
+   energy_combiner      core       squarers, energy store, peak list
+   serving_state        core       state ports, snapshot, advance, restore
+   gap_sequencer        core       frame strobe, frame timer, gap and window
+                                   events, search control, report assembly
+   core_registers       core       core ends of the ring channels, shadow
+                                   registers, commands
+   ring_node            ring       ring pins, forwarding, register file,
+                                   mirrors, results_irq, ring ends of the
+                                   channels, status synchronizers
+   sram_256x64          core       wrapper of fakeram_256x64
+   sram_128x64          core       wrapper of fakeram7_128x64
+   clock_gate           any        wrapper of the ICG cell
+   sync_2ff             any        two-flop synchronizer
+   reset_sync           any        reset synchronizer
+   ===================  =========  ==========================================
+
+Submodules (for example a correlator lane or a squarer) may be added, each in
+its own file.

@@ -1,0 +1,30 @@
+// ============================================================================
+// fakeram7_128x64.sv
+// Simulation model of the 128 x 64 SRAM macro
+// ============================================================================
+
+module fakeram7_128x64 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [6:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  logic [63:0] mem [128];
+
+  // Read returns the old word, as the 256 x 64 macro does. A cycle without
+  // chip enable leaves the output unknown, so nothing may use it.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
