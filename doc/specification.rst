@@ -357,8 +357,10 @@ Each energy write offers a candidate (the new bin value, PSS, tau, d). The
 candidates of a window are offered in the order of pass, then Doppler bin,
 then tau, then PSS. The peak list keeps at most four entries in descending
 order of value. A candidate enters when the list has fewer than four entries
-or its value is above the smallest. It is placed after every entry of equal or
-larger value, and the fifth entry is dropped. The list is emptied at each
+or its value is above the smallest, so a zero energy enters a list that is
+not full. It is placed after every entry of equal or larger value, and the
+fifth entry is dropped. An entry in the list is valid (PEAK VALID set)
+whatever its value. The list is emptied at each
 window's search start, so each (PSS, tau, d) enters at most once per window,
 with its latest accumulated value. The report carries the list after the last
 window searched.
@@ -366,11 +368,12 @@ window searched.
 6.6 Cycle budget
 ----------------
 
-A window takes P passes of 4 slots of LANES + 256 cycles, which is 1,088 x P
-cycles (17,408 at LANES = 16). The energies of the last slot are squared and
-written after it, which adds under 200 cycles. The limit on the search of one
-window, from its start to its last energy write, is 1.03 x 1,088 x P = 17,930
-cycles at LANES = 16. The search counts these cycles and reports them as
+A window takes P passes of 4 slots of LANES + 256 cycles, which is (1,024 +
+4 x LANES) x P cycles (17,408 at LANES = 16). The energies of the last slot
+are squared and written after it, which adds under 200 cycles. The limit on
+the search of one window, from its start to its last energy write, is 1.03 x
+1,088 x P, which is 17,930 cycles at LANES = 16. At 20 lanes the schedule
+takes 14,352 cycles against a limit of 14,568. The search counts these cycles and reports them as
 SEARCH_CYCLES.
 
 7 Serving state
