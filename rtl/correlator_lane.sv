@@ -1,0 +1,91 @@
+// ============================================================================
+// correlator_lane.sv
+// One timing hypothesis against three PSS
+// ============================================================================
+
+module correlator_lane (
+  input  logic        clk,
+  input  logic        first,
+  input  logic        copy,
+  input  logic [2:0]  term_select,
+  input  logic [2:0]  real_negate,
+  input  logic [2:0]  imaginary_negate,
+  input  logic [31:0] sample_in,
+  output logic [31:0] sample,
+  input  logic [31:0] shadow_in,
+  output logic [31:0] shadow_out
+);
+
+  // --------------------------------------------------------------------------
+  // Sample stage
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    sample <= sample_in;
+  end
+
+  // --------------------------------------------------------------------------
+  // Accumulators
+  // --------------------------------------------------------------------------
+
+  // Entry 2n + a holds PSS n, antenna a. The accumulators run in every cycle
+  // and load on the first term of a slot, so only the 256 cycles from first
+  // to copy carry a result.
+  logic [15:0] real_sum      [6];
+  logic [15:0] imaginary_sum [6];
+
+  for (genvar n = 0; n < 3; n++) begin : g_pss
+    for (genvar a = 0; a < 2; a++) begin : g_antenna
+      logic [7:0]  sum_term;
+      logic [7:0]  difference_term;
+      logic [7:0]  real_term;
+      logic [7:0]  imaginary_term;
+      logic [15:0] real_addend;
+      logic [15:0] imaginary_addend;
+      logic [15:0] real_base;
+      logic [15:0] imaginary_base;
+
+      assign sum_term        = sample[16*a+7  -: 8];
+      assign difference_term = sample[16*a+15 -: 8];
+
+      assign real_term      = term_select[n] ? sum_term : difference_term;
+      assign imaginary_term = term_select[n] ? difference_term : sum_term;
+
+      assign real_addend      = {{8{real_term[7]}}, real_term} ^ {16{real_negate[n]}};
+      assign imaginary_addend = {{8{imaginary_term[7]}}, imaginary_term} ^ {16{imaginary_negate[n]}};
+
+      assign real_base      = first ? '0 : real_sum[2*n+a];
+      assign imaginary_base = first ? '0 : imaginary_sum[2*n+a];
+
+      always_ff @(posedge clk) begin
+        real_sum[2*n+a]      <= real_base + real_addend + 16'(real_negate[n]);
+        imaginary_sum[2*n+a] <= imaginary_base + imaginary_addend + 16'(imaginary_negate[n]);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Shadow bank
+  // --------------------------------------------------------------------------
+
+  // The bank is read out as a shift register toward lane 0. Copy loads all
+  // six entries, and in any other cycle they move one place down the chain.
+  logic [31:0] shadow [6];
+
+  for (genvar k = 0; k < 6; k++) begin : g_shadow
+    logic [31:0] shifted;
+
+    if (k == 5) begin : g_tail
+      assign shifted = shadow_in;
+    end else begin : g_body
+      assign shifted = shadow[k+1];
+    end
+
+    always_ff @(posedge clk) begin
+      shadow[k] <= copy ? {real_sum[k], imaginary_sum[k]} : shifted;
+    end
+  end
+
+  assign shadow_out = shadow[0];
+
+endmodule
