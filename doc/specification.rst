@@ -48,10 +48,18 @@ The design has one parameter.
    ========  =======  =======  ===============================================
    Name      Range    Value    Effect
    ========  =======  =======  ===============================================
-   LANES     12-20    16       timing hypotheses correlated at once
+   LANES     12-20    12       timing hypotheses correlated at once
    ========  =======  =======  ===============================================
 
-The passes per window are P = ceil(256 / LANES), 16 at LANES = 16.
+The passes per window are P = ceil(256 / LANES), 22 at LANES = 12.
+
+The value was set at the first synthesis, which gave 89,363 cells at
+LANES = 16, with the correlator at about 49,000 of them. A lane costs about
+2,500 cells in ASAP7, against the 1,300 of the first estimate, because each
+16-bit accumulate with its conditional negate maps to about 116 cells. Every
+LANES in the range is above the planned 50,000 cells, so the smallest, 12,
+comes nearest. At 12 lanes a window takes (1,024 + 48) x 22 = 23,584 cycles
+of schedule, against a limit of 1.03 x 1,088 x 22 = 24,654.
 
 3 Clocks
 ========

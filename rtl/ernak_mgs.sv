@@ -4,7 +4,7 @@
 // ============================================================================
 
 module ernak_mgs #(
-  parameter int LANES = 16
+  parameter int LANES = 12
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
