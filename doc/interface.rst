@@ -206,14 +206,19 @@ In any other frame the data and status bytes are forwarded unchanged. The
 status byte that the node writes has exactly one of ACK, ERR and BUSY set,
 and bits 7:3 clear.
 
-A frame shorter than seven bytes makes no access and is forwarded as received
-(with its hop count decremented). Bytes after the seventh, up to the next
-cycle with valid low, are forwarded unchanged and ignored.
+A frame shorter than seven bytes makes no access and carries no status byte.
+It is forwarded with its hop count decremented. When it is addressed to this
+node and is a read, its data bytes may already carry read data, because they
+leave the node before the frame is seen to be short. Bytes after the
+seventh, up to the next cycle with valid low, are forwarded unchanged and
+ignored.
 
 4.3 Access outcome
 ------------------
 
-The outcome of an access addressed to this node is decided in this order:
+The outcome of an access addressed to this node is decided when its address
+byte is received, in this order (for a write, the BUSY of step 3 is decided
+again when the last data byte is received):
 
 1. BUSY, when core_clk is in reset as seen by the ring side. No access is
    made.
@@ -313,7 +318,8 @@ bits are not sampled together.
    0      ARMED            a gap schedule is armed and has not started
    1      GAP_ACTIVE       a gap has started and its restore has not ended
    2      SEARCH_ACTIVE    a search is running
-   3      CORE_RESET       core_clk is in reset, as seen by the ring side
+   3      --               reserved, reads 0 (an access while core_clk is in
+                           reset is refused with BUSY, so no read can see it)
    4      WRITE_BUSY       a core write transfer is in flight
    5      ENERGY_PENDING   an energy read has been requested and not answered
    6      IRQ              the value of ``results_irq``
@@ -341,7 +347,7 @@ next report.
    12       ABORTED         a search was aborted since the previous report
    13       OVERRUN         a report was discarded since the previous one
    14       FRESH           the first window of this search started a new
-                            accumulation
+                            accumulation (0 when no window was searched)
    =======  ==============  ===================================================
 
 .. table:: PEAK0 to PEAK3
@@ -357,8 +363,10 @@ next report.
    31       VALID       the entry holds a candidate
    =======  ==========  ======================================================
 
-PEAK0 holds the largest entry. The peak list is defined in the
-specification, section 6.5.
+PEAK0 holds the largest entry. An entry that is not valid reads as zero.
+STAMP\ *w* of a window that was not captured is undefined. The peak list is
+defined in the specification, section 6.5. A core_clk reset alone leaves the
+results mirror as it was. Only a ring_clk reset clears it.
 
 A report that cannot be sent because the previous one is not yet
 acknowledged is discarded, and the next report that is sent has OVERRUN set.
@@ -366,7 +374,9 @@ The host must therefore acknowledge a report before the next search ends.
 
 ``results_irq`` is low after any reset. A reset of either domain during a
 pending report drops the interrupt and the report, and raises no new
-interrupt.
+interrupt. A report already on its way when a reset starts can still raise
+the interrupt for up to 4 ring_clk cycles after the ring side sees the
+reset, and the interrupt then falls with that reset.
 
 4.7 Energy read
 ---------------
@@ -455,10 +465,14 @@ WINDOW_MASK, STATE_WORDS, TIMING_ADV and PHASE_ADV are latched at gap start.
 DFE_GAIN is latched by the front end at each window start.
 
 A window captures 1,024 samples at 7.68 Msps, which take 147,456 core_clk
-cycles. The first sample is the first front-end output sample produced after
-the window start reaches the front end, which takes at most 160 core_clk
-cycles, so a window needs at most 147,616 cycles from its start to its last
-word. Its index is reported in STAMP\ *w*.
+cycles. The first sample s0 is the first front-end output sample completed at
+or after the dfe_clk edge that follows the one at which the front end first
+samples capture enable high. Capture enable rises at most 2 core_clk cycles
+after the window start edge, so a window needs at most 147,616 cycles from
+its start to its last word. s0 is reported in STAMP\ *w*. The gain is taken
+at the dfe_clk edge that first samples capture enable high and scales every
+sample of the window. A window ends at once, with no further word, when the
+front end samples capture enable low or sees either reset.
 
 The search of the captured windows starts at gap end (section 8.1).
 

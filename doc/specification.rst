@@ -216,8 +216,8 @@ With the gain g (DFE_GAIN, 0 to 7), the 8-bit output is
    y[s] = clamp(a[s] >>> (23 - g), -127, 127)
 
 At g = 0 a full-scale input maps to full scale. The clamp is symmetric, so
--128 never occurs. The gain in force at a window's first sample applies to the
-whole window.
+-128 never occurs. The gain is taken at the dfe_clk edge that first samples
+capture enable high and applies to the whole window.
 
 5.3 Window gating and packing
 -----------------------------
@@ -244,7 +244,10 @@ Word k of a window (k = 0 to 511) holds samples t = s0 + 2k and t + 1:
    =======  =====================  =======  =====================
 
 Each word is held for 32 dfe_clk cycles with a toggle bit beside it that
-changes when the word is loaded.
+changes when the word is loaded. A dfe_clk reset leaves the toggle as it is,
+so that the core never takes a false word before it sees the reset. A window
+ends at once, with no further word, when capture enable is sampled low or
+either reset is seen.
 
 5.4 Capture store
 -----------------

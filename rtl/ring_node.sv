@@ -222,7 +222,7 @@ module ring_node (
                          results_irq,
                          energy_pending_sync,
                          write_busy,
-                         core_reset,
+                         1'b0,
                          search_active_sync,
                          gap_active_sync,
                          armed_sync};
