@@ -32,10 +32,10 @@ model:
 # ------------------------------------------------------------------------------
 
 bench:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) --only lock,design,bench -j $(FLOW_CORES) --out build/signoff/bench
 
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) --only lock,design,bench,mutants -j $(FLOW_CORES) --out build/signoff/function
 
 early: flow-place
 	$(SIGNOFF) --early $(FLOW_RESULTS)/3_place.odb
@@ -46,4 +46,4 @@ early: flow-place
 
 test: tables vectors model function
 
-ci: test flow-place early check-floorplan check-floorplan-selftest
+ci: test flow-gate early check-floorplan check-floorplan-selftest

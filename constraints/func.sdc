@@ -29,12 +29,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ----------------------------------------------------------------------------
 
 # Scan enable is held low in functional mode. The flow leaves it free (no
-# sign-off mode variable), so that repair also sees the shift paths, and
-# times it as a tester input against core_clk.
+# sign-off mode variable), so that repair also sees the shift paths. There it
+# is timed against core_clk with no external delay, because the tester sets
+# it long before a capture edge and mode shift holds it to the tester budget.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  set_input_delay -clock core_clk -max [expr {0.5 * $core_period}] [get_ports scan_en]
+  set_input_delay -clock core_clk -max 0 [get_ports scan_en]
   set_input_delay -clock core_clk -min 0 [get_ports scan_en]
 }
 

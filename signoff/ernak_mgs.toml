@@ -56,6 +56,13 @@ name      = "scan_out*"
 modes     = ["shift"]
 output_ns = [0.0, 2.0]
 
+# Functional pins in mode shift, against the tester clock
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 # ------------------------------------------------------------------------------
 # Scan, added after synthesis
 # ------------------------------------------------------------------------------

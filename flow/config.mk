@@ -1,0 +1,124 @@
+# ==============================================================================
+# config.mk
+# ORFS design configuration for ernak_mgs
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Utilization is the standard-cell area after scan replacement plus the macro
+# area, over the core area less the 24 x 24 um PLL keep-out. The first
+# synthesis at LANES = 12 placed about 12,160 um2 of standard cells after
+# scan replacement, with 7,914 um2 of macros, so 54% needs
+# 20,074 / 0.54 + 576 = 37,750 um2 of core. A core of 624 rows (168.48 um)
+# by 226.08 um gives 38,090 um2 (53.5%), and a 2.16 um margin on each side
+# makes the die 230.40 x 172.80 um, which is 4:3. The core edges and the
+# macro origins sit on multiples of 0.048 um so that the macro pins land on
+# M4 tracks.
+export DIE_WIDTH   = 230.40
+export DIE_HEIGHT  = 172.80
+export CORE_MARGIN_UM = 2.16
+
+export PLL_KEEPOUT_UM = 24
+export UTILIZATION_TARGET = 0.54
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+FLOW_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
+export FLOW_DIR PROJECT_ROOT
+
+export DESIGN_NAME     = ernak_mgs
+export DESIGN_NICKNAME = ernak_mgs
+export PLATFORM        = asap7
+
+export VERILOG_FILES  ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SDC_FILE       ?= $(PROJECT_ROOT)/constraints/func.sdc
+
+export WORK_HOME      ?= $(PROJECT_ROOT)/build/flow
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+
+export ADDITIONAL_LEFS = $(ASAP7_DIR)/lef/fakeram_256x64.lef \
+                         $(ASAP7_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(ASAP7_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# LVT comes first, so flops, ties and clock buffers are LVT. RVT stays loaded
+# because the clock-gate wrapper instantiates ICGx1_ASAP7_75t_R.
+export ASAP7_USE_VT       = LVT RVT SLVT
+export CORNER             = WC
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_ARGS         = -noabc
+export ADDER_MAP_FILE     =
+
+# The area script maps for delay with map -B, and the speed script does not
+# use the delay target. On the lanes' 16-bit accumulators it gave -36 ps at
+# synthesis against -378 ps, for 7% more cell area and 19% SLVT cells. ORFS
+# cannot read the period from the SDC, which sets it through a Tcl variable,
+# so ABC gets its target here: 904.2 ps less 27 ps of uncertainty, 45 ps of
+# OCV and about 230 ps for clock to output, setup and wires.
+export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS = 600
+
+# DONT_USE_CELLS is given on the command line by flow.mk, because the platform
+# overwrites it here.
+
+# ------------------------------------------------------------------------------
+# Timing corners
+# ------------------------------------------------------------------------------
+
+# The macros have one typical view, read at both corners and derated 10% by
+# parasitics.tcl.
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export MACRO_DERATE    = 1.10
+
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+DIE_X1  = $(DIE_WIDTH)
+DIE_Y1  = $(DIE_HEIGHT)
+CORE_X1 = $(shell awk "BEGIN { print $(DIE_WIDTH) - $(CORE_MARGIN_UM) }")
+CORE_Y1 = $(shell awk "BEGIN { print $(DIE_HEIGHT) - $(CORE_MARGIN_UM) }")
+
+export DIE_AREA  = 0 0 $(DIE_X1) $(DIE_Y1)
+export CORE_AREA = $(CORE_MARGIN_UM) $(CORE_MARGIN_UM) $(CORE_X1) $(CORE_Y1)
+
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
+export IO_CONSTRAINTS       = $(FLOW_DIR)/pins.tcl
+export TAPCELL_TCL          = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
+
+export MACRO_ROWS_HALO_X    = 2
+export MACRO_ROWS_HALO_Y    = 2
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/supply_connect.tcl
+
+export PLACE_DENSITY          = 0.66
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT        = 100
+export SKIP_REPORT_METRICS    = 0

@@ -1,0 +1,109 @@
+# ==============================================================================
+# flow.mk
+# Physical-design targets for ernak_mgs
+# ==============================================================================
+
+FLOW_MK_DIR   := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_CONFIG   := $(FLOW_MK_DIR)/config.mk
+FLOW_ROOT     := $(abspath $(FLOW_MK_DIR)/..)
+FLOW_HOME     ?= /opt/orfs/flow
+FLOW_WORK     := $(FLOW_ROOT)/build/flow
+FLOW_RESULTS  := $(FLOW_WORK)/results/asap7/ernak_mgs/base
+FLOW_LOGS     := $(FLOW_WORK)/logs/asap7/ernak_mgs/base
+FLOW_CORES    ?= 4
+
+# DFFHQx4 has no scan twin, so it is kept out of synthesis. The platform
+# assigns DONT_USE_CELLS after the design configuration is read, so only the
+# command line can extend it.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# Extra variables for ORFS, for example VERILOG_FILES=... SDC_FILE=...
+FLOW_ARGS     ?=
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+       DESIGN_CONFIG=$(FLOW_CONFIG) \
+       WORK_HOME=$(FLOW_WORK) \
+       NUM_CORES=$(FLOW_CORES) \
+       'DONT_USE_CELLS=$(FLOW_DONT_USE)' \
+       $(FLOW_ARGS)
+
+OPENROAD_CHECK = openroad -no_init -no_splash -threads $(FLOW_CORES) -exit
+
+.PHONY: flow-synth flow-floorplan flow-place flow-gate flow-gui flow-clean \
+        flow-redo-synth flow-redo-floorplan flow-redo-place \
+        check-floorplan check-floorplan-selftest
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+# Each stage writes its database under build/flow/results and starts from the
+# one before it, so a stage can be run again alone with flow-redo-STAGE.
+# ORFS writes the ABC period file only when the SDC changes, so a stale copy is
+# removed when the configured period differs.
+flow-synth:
+	@results=$$($(ORFS) print-RESULTS_DIR | sed -n 's/^RESULTS_DIR: //p'); \
+	period=$$($(ORFS) print-ABC_CLOCK_PERIOD_IN_PS | sed -n 's/^ABC_CLOCK_PERIOD_IN_PS: //p'); \
+	if [ -f $$results/clock_period.txt ] && [ "$$(cat $$results/clock_period.txt)" != "$$period" ]; then \
+	  rm -f $$results/clock_period.txt; \
+	fi
+	$(ORFS) synth
+
+flow-floorplan: flow-synth
+	$(ORFS) floorplan
+
+flow-place: flow-floorplan
+	$(ORFS) place
+
+flow-redo-synth:
+	$(ORFS) clean_synth synth
+
+flow-redo-floorplan:
+	$(ORFS) clean_floorplan floorplan
+
+flow-redo-place:
+	$(ORFS) clean_place place
+
+# The gate stops on unconstrained endpoints, unmatched SDC objects, illegal
+# macros and unconnected supplies. ORFS pipes the run through tee, so the
+# verdict is read from the log.
+flow-gate: flow-place
+	$(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/place_gate.tcl RUN_LOG_NAME_STEM=3_gate
+	grep -q '^PLACEMENT GATE PASSED' $(FLOW_LOGS)/3_gate.log
+
+flow-gui:
+	$(ORFS) gui_place
+
+flow-clean:
+	rm -rf $(FLOW_WORK)
+
+# ------------------------------------------------------------------------------
+# Floorplan check
+# ------------------------------------------------------------------------------
+
+CHECK_DB ?= $(FLOW_RESULTS)/3_place.odb
+
+check-floorplan:
+	cd $(FLOW_ROOT) && env CHECK_DB=$(CHECK_DB) \
+	  $(OPENROAD_CHECK) scripts/check_floorplan.tcl
+
+# The self-test turns one capture-store macro from MY to R0 and moves core_clk
+# 20 um east in a copy of the placed database, and passes only if the check
+# then fails on both.
+SELFTEST_DIR := $(FLOW_WORK)/selftest
+SELFTEST_DB  := $(SELFTEST_DIR)/faulty_place.odb
+SELFTEST_LOG := $(SELFTEST_DIR)/check.log
+
+check-floorplan-selftest:
+	mkdir -p $(SELFTEST_DIR)
+	cd $(FLOW_ROOT) && env CHECK_DB=$(CHECK_DB) FAULTY_DB=$(SELFTEST_DB) \
+	  $(OPENROAD_CHECK) flow/floorplan_fault.tcl
+	cd $(FLOW_ROOT) && if env CHECK_DB=$(SELFTEST_DB) \
+	  $(OPENROAD_CHECK) scripts/check_floorplan.tcl > $(SELFTEST_LOG) 2>&1; then \
+	  cat $(SELFTEST_LOG); \
+	  echo "FAIL: the floorplan check passed a faulty database"; exit 1; \
+	fi
+	grep '^FAIL' $(SELFTEST_LOG)
+	grep -q '^FAIL: macro .*u_capture_store.* orientation R0' $(SELFTEST_LOG)
+	grep -q '^FAIL: core_clk' $(SELFTEST_LOG)
+	@echo "PASS: the floorplan check rejects the faulty database"
