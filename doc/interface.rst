@@ -374,9 +374,9 @@ The host must therefore acknowledge a report before the next search ends.
 
 ``results_irq`` is low after any reset. A reset of either domain during a
 pending report drops the interrupt and the report, and raises no new
-interrupt. A report already on its way when a reset starts can still raise
-the interrupt for up to 4 ring_clk cycles after the ring side sees the
-reset, and the interrupt then falls with that reset.
+interrupt. A report already on its way when a core_clk reset starts can still raise
+the interrupt before the ring side sees that reset, and the interrupt then
+falls in the cycle in which it does.
 
 4.7 Energy read
 ---------------
@@ -538,3 +538,35 @@ starts with the first window searched after any of these: NEW_ACCUM, a
 core_clk reset, an aborted search. In that window, Doppler bin 0 of each pass
 writes each energy word with its own bin and zeros in the other three, without
 reading, so earlier contents never enter a result.
+
+8.3 Detailed rules
+------------------
+
+The rules below settle cases that the tables leave open.
+
+- The frame time counts modulo 2^24. A GAP_LENGTH of 0 acts as 1.
+- Gap start, window starts and gap end are acted on 2 core_clk cycles after
+  their nominal edges. The first search, or a report with no window searched,
+  starts 3 cycles after the nominal gap end.
+- A window whose start is acted on less than 9 core_clk cycles after capture
+  enable fell, or after the core side saw a dfe_clk reset end, is MISSED,
+  because the front end would see no new rising edge. A window that starts
+  while the core side sees a dfe_clk reset is INVALIDATED.
+- In one cycle, the last word of a window (CAPTURED) takes precedence over a
+  dfe_clk reset (INVALIDATED), which takes precedence over gap end (MISSED).
+- STAMP\ *w* is cleared at gap start. SEARCH_CYCLES counts from a window's
+  search start to its last energy write, and is 0 in a report with no window
+  searched.
+- ARM and DISARM in one write leave the schedule disarmed. An ARM in the
+  cycle of a gap start arms the schedule for the next match.
+- ABORTED is cleared when a report is sent and by a core_clk reset. A ring_clk
+  reset clears a pending OVERRUN, and a report that ends while ring_clk is in
+  reset is discarded without OVERRUN.
+- ENERGY_STATUS holds the address of the request that its data answers.
+  ENERGY_PENDING falls only after VALID has been set.
+- SEARCH_ACTIVE rises when the gap end is acted on, if a window was
+  captured, and falls with the report or an abort.
+- Write-only registers read as 0 with ACK. An IRQ_CLEAR with no pending
+  report is taken with no effect.
+- STATE_WORDS reads back as written. The clamp to 2 to 128 applies where the
+  value is used.

@@ -100,7 +100,6 @@ module gap_sequencer (
 
   logic gap_starting;
   logic gap_running;
-  logic serving_seen;
 
   assign gap_starting = start_match
                      && armed
@@ -216,13 +215,15 @@ module gap_sequencer (
   logic [1:0]  window_next;
   logic [3:0]  first_due;
   logic [1:0]  first_index;
-  logic        capture_full;
   logic        enable_ready;
 
-  assign capture_full = capture_active && window_full;
+  assign capture_enable = capture_busy;
+  assign capture_active = capture_busy;
 
-  // capture_enable must be seen low by a dfe_clk edge between two windows,
-  // so it stays low for at least nine core_clk cycles.
+  // The front end opens a window on a rising capture_enable that it samples
+  // at a dfe_clk edge, and its own reset sets that sample high. So a window
+  // can start only after capture_enable has been low for nine core_clk
+  // cycles outside a dfe_clk reset, and one that starts sooner is MISSED.
   assign enable_ready = enable_low_count[3];
 
   always_comb begin
@@ -245,7 +246,7 @@ module gap_sequencer (
 
     // Running capture
     if (capture_busy) begin
-      if (capture_full) begin
+      if (window_full) begin
         captured_next[capture_window] = 1'b1;
         busy_next                     = 1'b0;
       end else if (dfe_reset) begin
@@ -264,6 +265,8 @@ module gap_sequencer (
       missed_next = missed_next | (due_now & ~first_due);
       if (dfe_reset) begin
         invalidated_next = invalidated_next | first_due;
+      end else if (!enable_ready) begin
+        missed_next = missed_next | first_due;
       end else begin
         busy_next   = 1'b1;
         window_next = first_index;
@@ -284,8 +287,6 @@ module gap_sequencer (
       missed           <= '0;
       capture_busy     <= 1'b0;
       capture_window   <= '0;
-      capture_enable   <= 1'b0;
-      capture_active   <= 1'b0;
       enable_low_count <= 4'd8;
       first_word_seen  <= 1'b0;
       for (int w = 0; w < 4; w++) begin
@@ -298,15 +299,7 @@ module gap_sequencer (
       capture_busy   <= busy_next;
       capture_window <= window_next;
 
-      if (!busy_next) begin
-        capture_enable <= 1'b0;
-        capture_active <= 1'b0;
-      end else if (enable_ready) begin
-        capture_enable <= 1'b1;
-        capture_active <= 1'b1;
-      end
-
-      if (capture_enable) begin
+      if (capture_busy || dfe_reset) begin
         enable_low_count <= 4'd0;
       end else if (!enable_ready) begin
         enable_low_count <= enable_low_count + 4'd1;
@@ -315,7 +308,7 @@ module gap_sequencer (
       // Stamp of the first word
       if (!capture_busy) begin
         first_word_seen <= 1'b0;
-      end else if (capture_active && word_written && !first_word_seen) begin
+      end else if (word_written && !first_word_seen) begin
         first_word_seen       <= 1'b1;
         stamp[capture_window] <= window_stamp;
       end
@@ -334,11 +327,10 @@ module gap_sequencer (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      gap_start    <= 1'b0;
-      gap_end      <= 1'b0;
-      gap_running  <= 1'b0;
-      gap_active   <= 1'b0;
-      serving_seen <= 1'b0;
+      gap_start   <= 1'b0;
+      gap_end     <= 1'b0;
+      gap_running <= 1'b0;
+      gap_active  <= 1'b0;
     end else begin
       gap_start <= gap_starting;
       gap_end   <= end_now;
@@ -349,17 +341,12 @@ module gap_sequencer (
         gap_running <= 1'b0;
       end
 
-      // The serving-state engine may raise busy a few cycles after the
-      // start, so the gap stays active until busy has been seen and fallen.
-      if (gap_starting) begin
-        serving_seen <= 1'b0;
-      end else if (gap_active && serving_busy) begin
-        serving_seen <= 1'b1;
-      end
-
+      // serving_busy rises in the cycle after gap_start and the gap end
+      // comes at least one cycle later, so busy is already up when the gap
+      // stops running.
       if (gap_starting) begin
         gap_active <= 1'b1;
-      end else if (!gap_running && serving_seen && !serving_busy) begin
+      end else if (!gap_running && !serving_busy) begin
         gap_active <= 1'b0;
       end
     end

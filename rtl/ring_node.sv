@@ -273,43 +273,33 @@ module ring_node (
   logic [7:0]  frame_address;
   logic [31:0] frame_data;
   logic [31:0] read_value;
-  logic [7:0]  read_status;
-  logic [7:0]  write_status;
+  logic [7:0]  frame_status;
   logic [7:0]  read_byte;
   logic        header_byte;
   logic        address_byte;
   logic        data_byte;
+  logic        last_data_byte;
   logic        status_byte;
   logic        write_now;
 
-  assign header_byte  = byte_valid && position == 3'd0;
-  assign address_byte = byte_valid && position == 3'd1;
-  assign data_byte    = byte_valid && position >= 3'd2 && position <= 3'd5;
-  assign status_byte  = byte_valid && position == 3'd6;
+  assign header_byte    = byte_valid && position == 3'd0;
+  assign address_byte   = byte_valid && position == 3'd1;
+  assign data_byte      = byte_valid && position >= 3'd2 && position <= 3'd5;
+  assign last_data_byte = byte_valid && position == 3'd5;
+  assign status_byte    = byte_valid && position == 3'd6;
 
-  // The outcome of a read is fixed with its address, so the data bytes and
-  // the status byte agree. A write is judged on its status byte.
-  always_comb begin
-    if (core_reset) begin
-      write_status = STATUS_BUSY;
-    end else if (!address_known(frame_address) || address_read_only(frame_address)) begin
-      write_status = STATUS_ERR;
-    end else if (address_core(frame_address) && write_busy) begin
-      write_status = STATUS_BUSY;
-    end else begin
-      write_status = STATUS_ACK;
-    end
-  end
+  assign write_now = status_byte && frame_addressed && frame_write && frame_status == STATUS_ACK;
 
-  assign write_now = status_byte && frame_addressed && frame_write && write_status == STATUS_ACK;
-
+  // The outcome is decided with the address byte, so the read data and the
+  // status byte agree. WRITE_BUSY is judged on the last data byte instead,
+  // because a write is taken only when the frame is complete.
   always_ff @(posedge clk) begin
     if (reset) begin
       frame_addressed <= 1'b0;
       frame_write     <= 1'b0;
       frame_address   <= '0;
       read_value      <= '0;
-      read_status     <= STATUS_ACK;
+      frame_status    <= STATUS_ACK;
     end else begin
       if (header_byte) begin
         frame_addressed <= in_data[3:0] == 4'd0;
@@ -320,12 +310,20 @@ module ring_node (
       if (address_byte) begin
         frame_address <= in_data;
         if (core_reset) begin
-          read_status <= STATUS_BUSY;
-          read_value  <= '0;
+          frame_status <= STATUS_BUSY;
+          read_value   <= '0;
+        end else if (!address_known(in_data) || (frame_write && address_read_only(in_data))) begin
+          frame_status <= STATUS_ERR;
+          read_value   <= register_value;
         end else begin
-          read_status <= address_known(in_data) ? STATUS_ACK : STATUS_ERR;
-          read_value  <= register_value;
+          frame_status <= STATUS_ACK;
+          read_value   <= register_value;
         end
+      end
+
+      if (last_data_byte && frame_write && frame_status == STATUS_ACK
+          && address_core(frame_address) && write_busy) begin
+        frame_status <= STATUS_BUSY;
       end
     end
   end
@@ -367,7 +365,7 @@ module ring_node (
     end else if (data_byte && frame_addressed && !frame_write) begin
       forward_data = read_byte;
     end else if (status_byte && frame_addressed) begin
-      forward_data = frame_write ? write_status : read_status;
+      forward_data = frame_status;
     end
   end
 
