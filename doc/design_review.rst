@@ -80,5 +80,43 @@ its result on the current design is given in section 2.
 2 Results
 =========
 
-The results of the covering tests and runs are given in the README's table
-of targets and in runs/, each with the run that produced it.
+The state of each covering test or run on the current design is given
+below. A finding whose run needs the clock tree or the routed layout is open
+until that run exists.
+
+.. table:: Results
+
+   ====  =================================================================
+   ID    Result
+   ====  =================================================================
+   R1    ``make model`` passes at every LANES from 12 to 20 and fails on a
+         stream end shifted by one sample; bench run ``energy`` checks all
+         768 energy words, ``workload`` words 0 to LANES
+   R2    bench run ``energy`` passes from unknown memory contents; the
+         gate-level runs from random and all-ones memories are not run yet
+   R3    every bench run checks idle control outputs after reset; the
+         four-state Icarus check is ``scripts/xcheck_reset.sh``
+   R4    bench run ``resets`` passes
+   R5    bench run ``resets`` passes
+   R6    bench run ``workload`` passes (three cells over four windows)
+   R7    window_cycles 23,623 at LANES = 12 against 24,654; the locked
+         16-lane bound of 17,930 is listed as pending
+   R8    ``make model`` passes; SEARCH_CYCLES lies within the schedule plus
+         the drain in every run that reports it
+   R9    ``signoff run --early``: constrained and exceptions pass in both
+         modes; crossings needs the final netlist and is not run yet
+   R10   floorplan check passes the region rules; the density map is not
+         read yet
+   R11   utilization read 64.7% on the planned outline (run place12), so
+         the outline was enlarged to 230.40 x 172.80 um
+   R12   open: needs the clock tree
+   R13   open: needs the clock tree
+   R14   floorplan check: every row segment has a tap within 30 um
+   S1    bench run ``resets`` passes (restore within 140 cycles)
+   S2    bench run ``collisions`` passes (INVALIDATED)
+   S3    bench run ``energy`` passes (FRESH without NEW_ACCUM)
+   S4    constraint in place (``shift.sdc``); its hold run needs the routed
+         layout
+   S5    floorplan check passes with taps in every channel row
+   S6    bench run ``resets`` passes
+   ====  =================================================================

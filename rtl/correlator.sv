@@ -38,11 +38,11 @@ module correlator #(
   localparam int GROUPS      = (LANES + 3) / 4;
   localparam int LANE_BITS   = $clog2(LANES);
 
-  // Sample h0 + LANES - 1 reaches the top lane LANES + 7 cycles after slot
-  // cycle 0 (request register, three cycles of store latency, four pipeline
-  // registers and LANES - 1 earlier samples). Term 0 must reach the group
+  // Sample h0 + LANES - 1 reaches the top lane LANES + 8 cycles after slot
+  // cycle 0 (request register, three cycles of store latency, five pipeline
+  // registers and LANES - 1 earlier samples). Term 0 must reach the lane
   // registers in that cycle, three registers after the sign counter starts.
-  localparam int SIGN_START = LANES + 4;
+  localparam int SIGN_START = LANES + 5;
 
   // --------------------------------------------------------------------------
   // Search control

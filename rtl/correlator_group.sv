@@ -1,6 +1,6 @@
 // ============================================================================
 // correlator_group.sv
-// Clock gate, control copy and up to four lanes
+// Clock gate and up to four lanes
 // ============================================================================
 
 module correlator_group #(
@@ -35,35 +35,6 @@ module correlator_group #(
   );
 
   // --------------------------------------------------------------------------
-  // Control copy
-  // --------------------------------------------------------------------------
-
-  // Every group keeps its own copy of the slot flags and PSS terms to split
-  // their fanout. The copies sit behind different clock gates, so synthesis
-  // does not merge them.
-  logic       group_first;
-  logic       group_copy;
-  logic [2:0] group_select;
-  logic [2:0] group_real_negate;
-  logic [2:0] group_imaginary_negate;
-
-  always_ff @(posedge lane_clk) begin
-    if (reset) begin
-      group_first <= 1'b0;
-      group_copy  <= 1'b0;
-    end else begin
-      group_first <= first;
-      group_copy  <= copy;
-    end
-  end
-
-  always_ff @(posedge lane_clk) begin
-    group_select           <= term_select;
-    group_real_negate      <= real_negate;
-    group_imaginary_negate <= imaginary_negate;
-  end
-
-  // --------------------------------------------------------------------------
   // Lanes
   // --------------------------------------------------------------------------
 
@@ -85,11 +56,12 @@ module correlator_group #(
 
     correlator_lane u_lane (
       .clk              (lane_clk),
-      .first            (group_first),
-      .copy             (group_copy),
-      .term_select      (group_select),
-      .real_negate      (group_real_negate),
-      .imaginary_negate (group_imaginary_negate),
+      .reset            (reset),
+      .first            (first),
+      .copy             (copy),
+      .term_select      (term_select),
+      .real_negate      (real_negate),
+      .imaginary_negate (imaginary_negate),
       .sample_in        (sample_above),
       .sample           (lane_sample[i]),
       .shadow_in        (shadow_above),

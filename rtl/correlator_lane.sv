@@ -5,6 +5,7 @@
 
 module correlator_lane (
   input  logic        clk,
+  input  logic        reset,
   input  logic        first,
   input  logic        copy,
   input  logic [2:0]  term_select,
@@ -22,6 +23,38 @@ module correlator_lane (
 
   always_ff @(posedge clk) begin
     sample <= sample_in;
+  end
+
+  // --------------------------------------------------------------------------
+  // Control copies
+  // --------------------------------------------------------------------------
+
+  // Every lane registers its own slot flags and PSS terms, and every PSS gets
+  // its own first flag, to keep the fanout into the accumulators small. The
+  // copies of a group share the D input and the gated clock, so keep stops
+  // opt_merge from folding them back into one register.
+  logic [2:0] lane_first;
+  logic       lane_copy;
+  logic [2:0] lane_select;
+  logic [2:0] lane_real_negate;
+  logic [2:0] lane_imaginary_negate;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lane_first <= '0;
+      lane_copy  <= 1'b0;
+    end else begin
+      lane_first <= {3{first}};
+      lane_copy  <= copy;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    lane_select           <= term_select;
+    lane_real_negate      <= real_negate;
+    lane_imaginary_negate <= imaginary_negate;
   end
 
   // --------------------------------------------------------------------------
@@ -48,18 +81,18 @@ module correlator_lane (
       assign sum_term        = sample[16*a+7  -: 8];
       assign difference_term = sample[16*a+15 -: 8];
 
-      assign real_term      = term_select[n] ? sum_term : difference_term;
-      assign imaginary_term = term_select[n] ? difference_term : sum_term;
+      assign real_term      = lane_select[n] ? sum_term : difference_term;
+      assign imaginary_term = lane_select[n] ? difference_term : sum_term;
 
-      assign real_addend      = {{8{real_term[7]}}, real_term} ^ {16{real_negate[n]}};
-      assign imaginary_addend = {{8{imaginary_term[7]}}, imaginary_term} ^ {16{imaginary_negate[n]}};
+      assign real_addend      = {{8{real_term[7]}}, real_term} ^ {16{lane_real_negate[n]}};
+      assign imaginary_addend = {{8{imaginary_term[7]}}, imaginary_term} ^ {16{lane_imaginary_negate[n]}};
 
-      assign real_base      = first ? '0 : real_sum[2*n+a];
-      assign imaginary_base = first ? '0 : imaginary_sum[2*n+a];
+      assign real_base      = lane_first[n] ? '0 : real_sum[2*n+a];
+      assign imaginary_base = lane_first[n] ? '0 : imaginary_sum[2*n+a];
 
       always_ff @(posedge clk) begin
-        real_sum[2*n+a]      <= real_base + real_addend + 16'(real_negate[n]);
-        imaginary_sum[2*n+a] <= imaginary_base + imaginary_addend + 16'(imaginary_negate[n]);
+        real_sum[2*n+a]      <= real_base + real_addend + 16'(lane_real_negate[n]);
+        imaginary_sum[2*n+a] <= imaginary_base + imaginary_addend + 16'(lane_imaginary_negate[n]);
       end
     end
   end
@@ -82,7 +115,7 @@ module correlator_lane (
     end
 
     always_ff @(posedge clk) begin
-      shadow[k] <= copy ? {real_sum[k], imaginary_sum[k]} : shifted;
+      shadow[k] <= lane_copy ? {real_sum[k], imaginary_sum[k]} : shifted;
     end
   end
 
