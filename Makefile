@@ -10,7 +10,7 @@ SIGNOFF := signoff run $(CONFIG)
 
 include flow/flow.mk
 
-.PHONY: ci test tables model vectors bench function early model-selftest
+.PHONY: ci test tables model vectors bench function early xcheck xcheck-selftest
 
 # ------------------------------------------------------------------------------
 # Generated sources and the reference model
@@ -26,6 +26,13 @@ vectors:
 
 model:
 	$(PYTHON) -m model.check_lanes
+
+# Four-state reset check in Icarus, and its run with one reset held off
+xcheck:
+	bash scripts/xcheck_reset.sh
+
+xcheck-selftest:
+	bash scripts/xcheck_reset.sh --selftest
 
 # ------------------------------------------------------------------------------
 # Sign-off groups
@@ -44,6 +51,6 @@ early: flow-place
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-test: tables vectors model function
+test: tables vectors model xcheck xcheck-selftest function
 
 ci: test flow-gate early check-floorplan check-floorplan-selftest

@@ -8,16 +8,15 @@
 # ------------------------------------------------------------------------------
 
 # Utilization is the standard-cell area after scan replacement plus the macro
-# area, over the core area less the 24 x 24 um PLL keep-out. The first
-# synthesis at LANES = 12 placed about 12,160 um2 of standard cells after
-# scan replacement, with 7,914 um2 of macros, so 54% needs
-# 20,074 / 0.54 + 576 = 37,750 um2 of core. A core of 624 rows (168.48 um)
-# by 226.08 um gives 38,090 um2 (53.5%), and a 2.16 um margin on each side
-# makes the die 230.40 x 172.80 um, which is 4:3. The core edges and the
-# macro origins sit on multiples of 0.048 um so that the macro pins land on
-# M4 tracks.
-export DIE_WIDTH   = 230.40
-export DIE_HEIGHT  = 172.80
+# area, over the core area less the 24 x 24 um PLL keep-out. The placement at
+# LANES = 12 held 11,684 um2 of standard cells at the floorplan, with
+# 8,086 um2 of macros, so 54% needs 19,770 / 0.54 + 576 = 37,187 um2 of core.
+# A core of 616 rows (166.32 um) by 223.20 um gives 37,122 um2 (54.1%), and a
+# 2.16 um margin on each side makes the die 227.52 x 170.64 um, which is 4:3.
+# The core edges and the macro origins sit on multiples of 0.048 um so that
+# the macro pins land on M4 tracks.
+export DIE_WIDTH   = 227.52
+export DIE_HEIGHT  = 170.64
 export CORE_MARGIN_UM = 2.16
 
 export PLL_KEEPOUT_UM = 24

@@ -173,9 +173,11 @@ module ernak_mgs_tb;
   logic   ring_probe;
 
   // Bench data
-  logic [31:0] params          [11];
-  logic [63:0] signal_words    [SIGNAL_PERIOD];
-  logic [31:0] frontend_data   [2][OUTPUT_SAMPLES];
+  logic [31:0] params          [13];
+  logic [63:0] signal_words    [2][SIGNAL_PERIOD];
+  logic [63:0] signal_file     [SIGNAL_PERIOD];
+  logic [63:0] signal_file_p   [SIGNAL_PERIOD];
+  logic [31:0] frontend_data   [3][OUTPUT_SAMPLES];
   logic [63:0] golden_words    [GOLDEN_WINDOWS * WINDOW_WORDS];
   logic [63:0] golden_energy   [GOLDEN_WINDOWS * PSS_COUNT * HYPOTHESES];
   logic [31:0] golden_peaks    [GOLDEN_WINDOWS * 4];
@@ -184,16 +186,20 @@ module ernak_mgs_tb;
   logic [7:0]  pss_file        [256];
   logic [31:0] frontend_file_w [OUTPUT_SAMPLES];
   logic [31:0] frontend_file_e [OUTPUT_SAMPLES];
+  logic [31:0] frontend_file_p [OUTPUT_SAMPLES];
 
   int          workload_gain;
   int          workload_shift;
   int          energy_gain;
   int          energy_shift;
   int          first_aligned;
+  int          peak_gain;
+  int          peak_shift;
   logic [31:0] doppler_base;
   logic [31:0] doppler_step;
 
   // DFE stream
+  int          signal_source;
   int          dfe_valid_percent;
   longint      input_count;
   longint      input_last_edge;
@@ -401,7 +407,7 @@ module ernak_mgs_tb;
     if ($urandom_range(99, 0) < dfe_valid_percent) begin
       dfe_valid = 1'b1;
       if (counting) begin
-        dfe_data = signal_words[(input_count >> 4) % SIGNAL_PERIOD];
+        dfe_data = signal_words[signal_source][(input_count >> 4) % SIGNAL_PERIOD];
         input_last_edge = core_cycle + 5;
         if (input_count % 16 == 15) begin
           output_index = input_count >> 4;
@@ -1272,11 +1278,15 @@ module ernak_mgs_tb;
   // ==========================================================================
 
   task automatic load_data();
-    params[10] = 32'h0;
+    for (int i = 0; i < 13; i++) begin
+      params[i] = 32'h0;
+    end
     $readmemh("tests/cases/params.hex", params);
-    $readmemh("tests/cases/signal.hex", signal_words);
+    $readmemh("tests/cases/signal.hex", signal_file);
+    $readmemh("tests/cases/signal_peak.hex", signal_file_p);
     $readmemh("tests/cases/frontend_workload.hex", frontend_file_w);
     $readmemh("tests/cases/frontend_energy.hex", frontend_file_e);
+    $readmemh("tests/cases/frontend_peak.hex", frontend_file_p);
     $readmemh("tests/cases/golden_words.hex", golden_words);
     $readmemh("tests/cases/golden_energy.hex", golden_energy);
     $readmemh("tests/cases/golden_peaks.hex", golden_peaks);
@@ -1286,11 +1296,16 @@ module ernak_mgs_tb;
 
     check(params[0] == 32'h45524E4B, "tests/cases/params.hex missing or damaged");
     check(params[1] == SIGNAL_PERIOD && params[2] == OUTPUT_SAMPLES && params[9] == GOLDEN_WINDOWS
-          && params[10] < SIGNAL_PERIOD,
+          && params[10] < SIGNAL_PERIOD && params[11] < 8 && params[12] < 32,
           "bench data sizes differ from the bench");
+    for (int n = 0; n < SIGNAL_PERIOD; n++) begin
+      signal_words[0][n] = signal_file[n];
+      signal_words[1][n] = signal_file_p[n];
+    end
     for (int s = 0; s < OUTPUT_SAMPLES; s++) begin
       frontend_data[0][s] = frontend_file_w[s];
       frontend_data[1][s] = frontend_file_e[s];
+      frontend_data[2][s] = frontend_file_p[s];
     end
     workload_gain  = int'(params[3]);
     workload_shift = int'(params[4]);
@@ -1299,6 +1314,8 @@ module ernak_mgs_tb;
     energy_gain    = int'(params[7]);
     energy_shift   = int'(params[8]);
     first_aligned  = int'(params[10]);
+    peak_gain      = int'(params[11]);
+    peak_shift     = int'(params[12]);
   endtask
 
   // Own tables and search against the reference model
@@ -1528,9 +1545,10 @@ module ernak_mgs_tb;
     longint      window_edge;
     logic [31:0] value;
     logic [63:0] data;
+    logic [9:0]  previous;
     window_t     words;
 
-    watchdog_cycles = 600000;
+    watchdog_cycles = 1400000;
     initial_reset(1'b0);
 
     // dfe reset alone while the stream and the ring run, then valid gaps
@@ -1547,15 +1565,16 @@ module ernak_mgs_tb;
     dfe_valid_percent = 97;
     core_wait(200);
 
+    // Window 1 from unknown energy contents
     config_value = default_config();
-    config_value.window_mask  = 4'h1;
+    config_value.window_mask  = 4'h2;
     config_value.gain         = 3'(energy_gain);
     config_value.energy_shift = 5'(energy_shift);
     strobe_edge = core_cycle + 3000;
     start_edge  = strobe_edge + longint'(config_value.gap_start);
     window_edge = window_edge_for_sample(aligned_sample(start_edge + 300, 97), 97);
-    config_value.win_start[0] = 24'(window_edge - start_edge);
-    config_value.gap_length   = config_value.win_start[0] + 24'd160000;
+    config_value.win_start[1] = 24'(window_edge - start_edge);
+    config_value.gap_length   = config_value.win_start[1] + 24'd160000;
     program_config(config_value);
     arm_schedule();
     start_gap(config_value, strobe_edge, 2, 60, 60, 0);
@@ -1582,8 +1601,8 @@ module ernak_mgs_tb;
 
     wait_report(plan_end_edge + 2 * WINDOW_LIMIT, "energy");
     read_report();
-    check_report_status(report_value(4'h1, 4'h0, 4'h0, 1'b0, 1'b0, 1'b1), "energy");
-    captured_window(1, 0, window_edge, words);
+    check_report_status(report_value(4'h2, 4'h0, 4'h0, 1'b0, 1'b0, 1'b1), "energy");
+    captured_window(1, 1, window_edge, words);
     model_search(words, LANES, config_value.doppler_base, config_value.doppler_step,
                   int'(config_value.energy_shift), 1'b1, 0);
     fresh_pending = 1'b0;
@@ -1614,6 +1633,174 @@ module ernak_mgs_tb;
       check(data == 64'h0, $sformatf("energy read with PSS 3 gave %h", data));
     end
     clear_irq();
+
+    // Window 1 again after a search that read it last. The sums carry over
+    // from the first gap, and NEW_ACCUM during this search is for the next.
+    energy_gap(1, 1, 97, energy_gain, energy_shift + 3, 1'b1, "accumulated window");
+
+    // NEW_ACCUM makes this search start afresh. Its window puts the three
+    // largest energies first in the peak list's order of offer.
+    energy_gap(2, 1, 100, peak_gain, peak_shift, 1'b0, "peak-list window");
+    check(peaks[0].timing == 8'd0 && peaks[1].timing == 8'd0 && peaks[2].timing == 8'd0
+          && peaks[0].doppler == 2'd0 && peaks[1].doppler == 2'd0 && peaks[2].doppler == 2'd0
+          && peaks[1].pss == 2'd2 && peaks[2].pss == 2'd1,
+          "peak-list window: the model's top three are not PSS 0, 2, 1 at timing 0, bin 0");
+
+    // NEW_ACCUM with no search running applies to the next window
+    read_status(value);
+    check(!value[STATUS_SEARCH_ACTIVE], "search still running before NEW_ACCUM");
+    write_register(REG_COMMAND, COMMAND_NEW_ACCUM);
+    fresh_pending = 1'b1;
+    energy_gap(1, 3, 100, energy_gain, energy_shift, 1'b0, "window after an idle NEW_ACCUM");
+
+    // A reset of either domain in each cycle of an energy read
+    previous = 10'h0FF;
+    energy_read(previous[9:8], previous[7:0], data);
+    for (int offset = -4; offset <= 18; offset++) begin
+      energy_reset_point(1'b1, offset, previous);
+    end
+    for (int offset = -10; offset <= 80; offset += 2) begin
+      energy_reset_point(1'b0, offset, previous);
+    end
+  endtask
+
+  // One captured window in its own gap, after a dfe reset that restarts the
+  // front end on the stream of `source`. The search is expected fresh when a
+  // new accumulation is due.
+  task automatic energy_gap(input int source, input int w, input int valid_percent, input int gain,
+                            input int shift, input bit new_accum, input string what);
+    gap_config_t config_value;
+    longint      strobe_edge;
+    longint      start_edge;
+    longint      window_edge;
+    longint      first_sample;
+    logic [31:0] value;
+    window_t     words;
+    bit          fresh;
+
+    signal_source     = (source == 2) ? 1 : 0;
+    dfe_valid_percent = valid_percent;
+    @(negedge dfe_clk);
+    dfe_reset_pulse(DFE_RESET_CYCLES);
+    core_wait(300);
+
+    config_value = default_config();
+    config_value.window_mask  = 4'(1 << w);
+    config_value.gain         = 3'(gain);
+    config_value.energy_shift = 5'(shift);
+    strobe_edge = core_cycle + 3000;
+    start_edge  = strobe_edge + longint'(config_value.gap_start);
+    first_sample = aligned_sample(start_edge + 300, valid_percent);
+    window_edge  = window_edge_for_sample(first_sample, valid_percent);
+    config_value.win_start[w] = 24'(window_edge - start_edge);
+    config_value.gap_length   = config_value.win_start[w] + 24'(WINDOW_SPAN * 100 / valid_percent + 2000);
+    program_config(config_value);
+    arm_schedule();
+    start_gap(config_value, strobe_edge, 0, 100, 100, 0);
+    expect_report_after(plan_end_edge);
+    wait_restore(what);
+
+    if (new_accum) begin
+      wait_for_edge(plan_end_edge + 2000);
+      read_status(value);
+      check(value[STATUS_SEARCH_ACTIVE], $sformatf("%s: no search running for NEW_ACCUM", what));
+      write_register(REG_COMMAND, COMMAND_NEW_ACCUM);
+    end
+
+    wait_report(plan_end_edge + 2 * WINDOW_LIMIT, what);
+    read_report();
+    fresh = fresh_pending;
+    check_report_status(report_value(4'(1 << w), 4'h0, 4'h0, 1'b0, 1'b0, fresh), what);
+    captured_window(source, w, window_edge, words);
+    model_search(words, LANES, config_value.doppler_base, config_value.doppler_step, shift, fresh, 0);
+    fresh_pending = new_accum;
+    check_peaks(what);
+    check_search_cycles(what);
+    for (int pss = 0; pss < PSS_COUNT; pss++) begin
+      for (int tau = 0; tau <= LANES; tau++) begin
+        check_energy(pss, tau, what);
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      if (peaks[i].valid) begin
+        check_energy(int'(peaks[i].pss), int'(peaks[i].timing), what);
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      check_energy($urandom_range(2, 0), $urandom_range(255, 0), what);
+    end
+    clear_irq();
+  endtask
+
+  // A reset of one domain placed `offset` cycles of that domain after the
+  // status byte of an ENERGY_ADDR write. The request is then either answered
+  // before the reset or cancelled by it, never answered later, and the next
+  // read returns its word. `previous` is the address of the last answer.
+  task automatic energy_reset_point(input bit ring_domain, input int offset, inout logic [9:0] previous);
+    logic [9:0]  address;
+    logic [9:0]  other;
+    logic [9:0]  expected;
+    logic [31:0] value;
+    logic [31:0] later;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [63:0] data;
+    logic [7:0]  status;
+    real         frame_ns;
+    real         reset_ns;
+    real         period;
+    string       name;
+
+    address = {2'($urandom_range(2, 0)), 8'($urandom)};
+    other   = {2'($urandom_range(2, 0)), ~address[7:0]};
+    period  = ring_domain ? RING_PERIOD_NS : core_period_ns;
+    name    = $sformatf("energy read, %s reset %0d", ring_domain ? "ring" : "core", offset);
+
+    // Byte 0 is driven at the ring_clk falling edge at frame_ns, so the
+    // status byte is taken 6.5 ring_clk cycles later.
+    @(negedge ring_clk);
+    frame_ns = $realtime / 1.0ns + 20.0 * RING_PERIOD_NS;
+    reset_ns = frame_ns + 6.5 * RING_PERIOD_NS + real'(offset) * period + random_fraction_ns(period);
+    fork
+      begin
+        wait_until_ns(frame_ns - RING_PERIOD_NS / 2.0);
+        ring_access(1'b1, REG_ENERGY_ADDR, {22'h0, address}, value, status);
+      end
+      begin
+        wait_until_ns(reset_ns);
+        if (ring_domain) begin
+          ring_reset_pulse(RING_RESET_CYCLES);
+        end else begin
+          core_reset_pulse(CORE_RESET_CYCLES);
+        end
+      end
+    join
+    wait_ready();
+    ring_wait(40);
+
+    read_register(REG_ENERGY_STATUS, value);
+    read_register(REG_ENERGY_DATA_LO, low);
+    read_register(REG_ENERGY_DATA_HI, high);
+    ring_wait(60);
+    read_register(REG_ENERGY_STATUS, later);
+    check(later == value, $sformatf("%s: ENERGY_STATUS went from %h to %h after the reset", name, value, later));
+    if (ring_domain) begin
+      check(value == 32'h0 && low == 32'h0 && high == 32'h0,
+            $sformatf("%s: ENERGY_STATUS %h, data %h %h after a ring reset", name, value, high, low));
+    end else if (value[0]) begin
+      // A refused write leaves the previous answer in place
+      expected = (status == FRAME_ACK) ? address : previous;
+      check(value[11:2] == expected && {high, low} == store[0][expected[9:8]][expected[7:0]],
+            $sformatf("%s: write %s, answer for %h with data %h, expected %h for %h", name, status_name(status),
+                      value[11:2], {high, low}, store[0][expected[9:8]][expected[7:0]], expected));
+    end
+    expect_register(REG_ENERGY_ADDR, 32'h0, name);
+
+    energy_read(other[9:8], other[7:0], data);
+    check(data == store[0][other[9:8]][other[7:0]],
+          $sformatf("%s: next read of %h gave %h, expected %h", name, other, data,
+                    store[0][other[9:8]][other[7:0]]));
+    previous = other;
   endtask
 
   // --------------------------------------------------------------------------
@@ -1634,7 +1821,7 @@ module ernak_mgs_tb;
     logic [63:0] data;
     window_t     words;
 
-    watchdog_cycles = 900000;
+    watchdog_cycles = 1100000;
     initial_reset(1'b0);
 
     // Gap A: window 0 captured; window 1 starts inside it, window 2 with it
@@ -1777,6 +1964,53 @@ module ernak_mgs_tb;
     core_wait(WINDOW_NOMINAL);
     check(!results_irq, "results_irq high after a core reset during a search");
     check_config_reset("core reset during a search");
+
+    // Gap G: after the core reset the next window searched starts a new
+    // accumulation. Window 1 is cut by a dfe reset, window 2 starts during
+    // it, and window 0 is captured after it on a new capture enable.
+    first = short_config(2, 0);
+    first.window_mask  = 4'h7;
+    first.win_start[1] = 24'd300;
+    first.win_start[2] = 24'd3090;
+    first.win_start[0] = 24'd6000;
+    first.gap_length   = 24'(6000 + WINDOW_SPAN + 64);
+    program_config(first);
+    arm_schedule();
+    strobe_edge = core_cycle + 40;
+    start_gap(first, strobe_edge, 0, 100, 100, 0);
+    first_window = plan_start_edge + 6000;
+    expect_report_after(plan_end_edge);
+    wait_for_edge(plan_start_edge + 3000);
+    dfe_reset_pulse(20.0);
+    wait_restore("gap G");
+    wait_report(plan_end_edge + 2 * WINDOW_LIMIT, "gap G");
+    read_report();
+
+    // A window that starts while the front end is in reset may be reported
+    // either way, but never captured.
+    check(report_status[3:0] == 4'b0001 && report_status[7:4] == {1'b0, report_status[6], 2'b10}
+          && report_status[11:8] == {1'b0, !report_status[6], 2'b00} && report_status[13:12] == 2'b00
+          && report_status[REPORT_FRESH] && fresh_pending,
+          $sformatf("gap G: REPORT_STATUS %h, expected window 0 captured afresh and windows 1 and 2 not", report_status));
+    captured_window(0, 0, first_window, words);
+    model_search(words, LANES, first.doppler_base, first.doppler_step, int'(first.energy_shift), 1'b1, 0);
+    fresh_pending = 1'b0;
+    check_peaks("gap G");
+    check_search_cycles("gap G");
+    for (int pss = 0; pss < PSS_COUNT; pss++) begin
+      for (int tau = 0; tau <= LANES; tau++) begin
+        check_energy(pss, tau, "gap G");
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      if (peaks[i].valid) begin
+        check_energy(int'(peaks[i].pss), int'(peaks[i].timing), "gap G");
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      check_energy($urandom_range(2, 0), $urandom_range(255, 0), "gap G");
+    end
+    clear_irq();
   endtask
 
   // Gap with no windows and no report expected
@@ -2466,6 +2700,7 @@ module ernak_mgs_tb;
     in_idle_valid   = 1'b0;
     in_withdraw     = 1'b0;
     out_ready_percent = 50;
+    signal_source     = 0;
     dfe_valid_percent = 100;
     input_count     = 0;
     input_last_edge = 0;

@@ -66,15 +66,30 @@ ENERGY_SATURATED_MIN = 6
 GOLDEN_LANES_MASKED = 13
 GOLDEN_RANDOM_SHIFT = 6
 
+# Peak-list case: all three PSS at timing hypothesis 0 and Doppler bin 0,
+# PSS 1 the weakest. These are the first three candidates of a window, so the
+# third one enters a list of two above its last entry. The bursts are moved
+# PEAK_ADVANCE samples early to cancel the front end's delay.
+PEAK_CELLS = [
+    (0, 1.00),
+    (1, 0.75),
+    (2, 0.90),
+]
+PEAK_DOPPLER_HZ  = DOPPLER_BASE_HZ
+PEAK_ADVANCE     = 7
+PEAK_NOISE_RMS   = 200.0
+PEAK_GAIN        = ENERGY_GAIN
+PEAK_TARGET      = 60000
+
 
 def phase_increment(hertz):
     return int(round(hertz / CORRELATOR_RATE * 2.0 ** 32)) & model.MASK32
 
 
-def pss_burst(identity):
+def pss_burst(identity, delay=BURST_DELAY):
     """PSS of one identity at 7.68 Msps, 512 samples, the 3.84 Msps grid doubled."""
     m = np.arange(127)
-    t = np.arange(512) - BURST_DELAY
+    t = np.arange(512) - delay
     d = np.array(model.pss_sequence(identity), dtype=float)
     return np.exp(2j * np.pi * np.outer(t, m - 64) / 512) @ d
 
@@ -96,6 +111,27 @@ def baseband():
             signal[antenna] += CELL_SCALE * amplitude * rotation * burst
 
     noise = random.normal(0.0, NOISE_RMS / math.sqrt(2), size=(2, 2, SIGNAL_PERIOD))
+    signal += noise[:, 0] + 1j * noise[:, 1]
+    return signal
+
+
+def peak_baseband():
+    """Complex samples of the peak-list case over one period."""
+    random = np.random.RandomState(SEED + 2)
+    t = np.arange(SIGNAL_PERIOD)
+    signal = np.zeros((2, SIGNAL_PERIOD), dtype=complex)
+
+    for identity, amplitude in PEAK_CELLS:
+        burst = np.zeros(SIGNAL_PERIOD, dtype=complex)
+        burst[0:512] = pss_burst(identity, 0.0)
+        burst *= np.exp(2j * np.pi * PEAK_DOPPLER_HZ * t / OUTPUT_RATE)
+        cell_phase = random.uniform(0, 2 * np.pi)
+        for antenna in range(2):
+            rotation = ANTENNA_GAIN[antenna] * np.exp(1j * (cell_phase + ANTENNA_PHASE[antenna] * (identity + 1)))
+            signal[antenna] += CELL_SCALE * amplitude * rotation * burst
+
+    signal = np.roll(signal, -PEAK_ADVANCE, axis=1)
+    noise = random.normal(0.0, PEAK_NOISE_RMS / math.sqrt(2), size=(2, 2, SIGNAL_PERIOD))
     signal += noise[:, 0] + 1j * noise[:, 1]
     return signal
 
@@ -144,6 +180,24 @@ def workload_shift(totals):
     raise SystemExit("no energy shift fits the workload")
 
 
+def peak_shift(totals):
+    for shift in range(32):
+        if int(totals.max()) >> shift <= PEAK_TARGET:
+            return shift
+    raise SystemExit("no energy shift fits the peak-list case")
+
+
+def check_peak_case(totals, shift):
+    """The case is useful only if its first three candidates lead the window."""
+    energy = np.minimum(totals >> shift, model.BIN_MAX)
+    first = [int(energy[pss, 0, 0]) for pss in range(model.PSS_COUNT)]
+    ranked = [int(v) for v in np.sort(energy.flatten())[::-1][:4]]
+    if sorted(first, reverse=True) != ranked[:3]:
+        raise SystemExit("peak-list case: hypothesis 0, bin 0 does not hold the three largest energies")
+    if not (first[2] > first[1] and ranked[2] > ranked[3] and ranked[0] < model.BIN_MAX):
+        raise SystemExit("peak-list case: energies %s and fourth %d are out of order" % (first, ranked[3]))
+
+
 def energy_shift(totals):
     for shift in range(31, -1, -1):
         if int(((totals >> shift) >= model.BIN_MAX).sum()) >= ENERGY_SATURATED_MIN:
@@ -185,7 +239,15 @@ def build():
         if len(stream) != OUTPUT_SAMPLES:
             raise SystemExit("front end gave %d samples, expected %d" % (len(stream), OUTPUT_SAMPLES))
 
+    peak_words_in, peak_quantized = signal_words(peak_baseband())
+    peak_stream = model.frontend(dfe_samples(peak_quantized), PEAK_GAIN)
+    if len(peak_stream) != OUTPUT_SAMPLES:
+        raise SystemExit("front end gave %d samples, expected %d" % (len(peak_stream), OUTPUT_SAMPLES))
+
     files["signal.hex"] = hex_file("DFE input words, one period", 16, words)
+    files["signal_peak.hex"] = hex_file("DFE input words of the peak-list case, one period", 16, peak_words_in)
+    files["frontend_peak.hex"] = hex_file(
+        "front-end output of the peak-list case at gain %d" % PEAK_GAIN, 8, [output_word(s) for s in peak_stream])
     for name, gain in (("workload", WORKLOAD_GAIN), ("energy", ENERGY_GAIN)):
         files["frontend_%s.hex" % name] = hex_file(
             "front-end output at gain %d" % gain, 8, [output_word(s) for s in outputs[gain]])
@@ -195,6 +257,13 @@ def build():
     window_energy = model.pack_window(outputs[ENERGY_GAIN], FIRST_ALIGNED)
     shift_workload = workload_shift(correlation_totals(window_workload, base, step))
     shift_energy = energy_shift(correlation_totals(window_energy, base, step))
+
+    # The peak-list case must hold for a window start one sample either side
+    peak_totals = [correlation_totals(model.pack_window(peak_stream, FIRST_ALIGNED + offset), base, step)
+                   for offset in (-1, 0, 1)]
+    shift_peak = peak_shift(peak_totals[1])
+    for totals in peak_totals:
+        check_peak_case(totals, shift_peak)
 
     # Golden case: three windows through the reference energy store
     random = np.random.RandomState(SEED + 1)
@@ -252,14 +321,17 @@ def build():
         shift_energy,
         len(golden),
         FIRST_ALIGNED,
+        PEAK_GAIN,
+        shift_peak,
     ]
     files["params.hex"] = hex_file(
         "magic, period, samples, workload gain and shift, Doppler base and step, "
-        "energy gain and shift, golden windows, first period start", 8, params)
+        "energy gain and shift, golden windows, first period start, peak-list gain and shift", 8, params)
 
     summary = {
         "shift_workload": shift_workload,
         "shift_energy": shift_energy,
+        "shift_peak": shift_peak,
         "peaks_workload": golden_peaks[0:4],
         "peaks_energy": golden_peaks[8:12],
     }
