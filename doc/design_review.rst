@@ -95,7 +95,8 @@ until that run exists.
    R2    bench run ``energy`` passes from unknown memory contents; the
          gate-level runs from random and all-ones memories are not run yet
    R3    every bench run checks idle control outputs after reset; the
-         four-state Icarus check is ``scripts/xcheck_reset.sh``
+         four-state Icarus check ``scripts/xcheck_reset.sh`` passes and
+         fails, as it must, with core_rst_n held off
    R4    bench run ``resets`` passes
    R5    bench run ``resets`` passes
    R6    bench run ``workload`` passes (three cells over four windows)
@@ -107,8 +108,9 @@ until that run exists.
          modes; crossings needs the final netlist and is not run yet
    R10   floorplan check passes the region rules; the density map is not
          read yet
-   R11   utilization read 64.7% on the planned outline (run place12), so
-         the outline was enlarged to 230.40 x 172.80 um
+   R11   utilization read 64.7% on the planned outline (run place12); on
+         the outline of 227.52 x 170.64 um it reads 55.0% at the floorplan
+         (run place12c)
    R12   open: needs the clock tree
    R13   open: needs the clock tree
    R14   floorplan check: every row segment has a tap within 30 um

@@ -115,28 +115,28 @@ says. A reset that is still held low keeps these effects in force.
 
 .. table:: Effect of one reset alone
 
-   ============  ===============================  ================================
-   Reset         Own domain                       Other domains
-   ============  ===============================  ================================
-   dfe_rst_n     decimators, gain, packing and    core_clk: a window that is being
-                 the sample counter cleared; the  captured is marked invalidated
-                 front end waits for a new rising and its capture stops; every
-                 edge of capture enable           other core activity goes on
-   core_rst_n    gap schedule cancelled, capture, ring_clk: the register file
-                 search, snapshot and restore     returns to its reset values;
-                 stopped, peak list emptied,      accesses are refused with BUSY
-                 state ports idle, new-           while core_clk is in reset;
-                 accumulation flag set            results_irq falls. dfe_clk:
-                                                  capture enable falls
-   ring_rst_n    register file, mirrors and       core_clk: configuration shadow
-                 forwarding pipeline cleared,     returns to its reset values, an
-                 results_irq low, frames in       armed gap that has not started
-                 flight lost                      is cancelled, a pending report
-                                                  is discarded. A gap that has
-                                                  already started, its restore and
-                                                  a running search continue with
-                                                  the values latched at their start
-   ============  ===============================  ================================
+   ============  ===================================  ================================
+   Reset         Own domain                           Other domains
+   ============  ===================================  ================================
+   dfe_rst_n     decimators, gain, packing and        core_clk: a window that is being
+                 the sample counter cleared; the      captured is marked invalidated
+                 front end waits for a new rising     and its capture stops; every
+                 edge of capture enable               other core activity goes on
+   core_rst_n    gap schedule cancelled, capture,     ring_clk: the register file
+                 search, snapshot and restore         returns to its reset values;
+                 stopped, peak list emptied,          accesses are refused with BUSY
+                 state ports idle, new-               while core_clk is in reset;
+                 accumulation flag set                results_irq falls. dfe_clk:
+                                                      capture enable falls
+   ring_rst_n    register file, mirrors and           core_clk: configuration shadow
+                 forwarding pipeline cleared,         returns to its reset values, an
+                 results_irq low, frames in           armed gap that has not started
+                 flight lost                          is cancelled, a pending report
+                                                      is discarded. A gap that has
+                                                      already started, its restore and
+                                                      a running search continue with
+                                                      the values latched at their start
+   ============  ===================================  ================================
 
 While a domain is in reset, no port behind it accepts a transfer:
 ``state_in_ready`` and ``state_out_valid`` are low while core_clk is in reset,

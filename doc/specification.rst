@@ -81,20 +81,20 @@ Four kinds of crossing exist.
 
 .. table:: Crossings
 
-   ===================  ==================================  =================
-   Path                 Scheme                              Timing
-   ===================  ==================================  =================
-   dfe_clk to core_clk  64-bit word held 32 dfe_clk cycles  synchronous, one
-                        with a toggle beside it, edge-      core_clk period
-                        detected in core_clk; 24-bit stamp
-                        held for the window
-   core_clk to dfe_clk  levels: capture enable, gain        synchronous, one
-                                                            core_clk period
-   ring_clk to core_clk four-phase request and acknowledge  set_max_delay of
-   and back             over two-flop synchronizers, data   one destination
-                        held while the request is up        period
-   reset and status     two-flop synchronizer per bit       as above
-   ===================  ==================================  =================
+   =====================  ==================================  =================
+   Path                   Scheme                              Timing
+   =====================  ==================================  =================
+   dfe_clk to core_clk    64-bit word held 32 dfe_clk cycles  synchronous, one
+                          with a toggle beside it, edge-      core_clk period
+                          detected in core_clk; 24-bit stamp
+                          held for the window
+   core_clk to dfe_clk    levels: capture enable, gain        synchronous, one
+                                                              core_clk period
+   ring_clk to core_clk   four-phase request and acknowledge  set_max_delay of
+   and back               over two-flop synchronizers, data   one destination
+                          held while the request is up        period
+   reset and status       two-flop synchronizer per bit       as above
+   =====================  ==================================  =================
 
 The dfe_clk and core_clk crossing is flop to flop with at most two gates,
 because the word and the toggle come from registers and go into registers.
@@ -137,17 +137,17 @@ one cycle of the slow domain plus that domain's synchronizer and one edge.
 
 .. table:: Reset length derivation
 
-   ============  ==========================================  ================
-   Reset         Sum                                         Minimum
-   ============  ==========================================  ================
-   dfe_rst_n     1 + 2 + 1 dfe_clk cycles, + 1 margin        5 dfe_clk
-   core_rst_n    core: 1 + 2 + 1 + 1 (gate) = 5 core         40 core_clk
-                 cycles; dfe: 1 + 2 + 1 dfe_clk = 4 x 9 =    (36.2 ns)
+   ============  ==============================================  ================
+   Reset         Sum                                             Minimum
+   ============  ==============================================  ================
+   dfe_rst_n     1 + 2 + 1 dfe_clk cycles, + 1 margin            5 dfe_clk
+   core_rst_n    core: 1 + 2 + 1 + 1 (gate) = 5 core             40 core_clk
+                 cycles; dfe: 1 + 2 + 1 dfe_clk = 4 x 9 =        (36.2 ns)
                  36 core cycles after the core synchronizer
                  (2 cycles); ring: 4 ring_clk = 16 ns
-   ring_rst_n    ring: 1 + 2 + 1 = 4 ring_clk; core: 3 core  5 ring_clk
-                 cycles (2.7 ns) inside the fifth ring cycle (20 ns)
-   ============  ==========================================  ================
+   ring_rst_n    ring: 1 + 2 + 1 = 4 ring_clk; core: 3 core      5 ring_clk
+                 cycles (2.7 ns) inside the fifth ring cycle     (20 ns)
+   ============  ==============================================  ================
 
 5 Front end and capture
 =======================
