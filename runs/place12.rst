@@ -43,7 +43,7 @@ ring 814) in 16 chains (11 core, 4 dfe, 1 ring).
   endpoints start at scan_en, whose 452 ps input delay left too little for
   its buffer tree to 11,500 scan-enable pins.
 - Hold: the macro inputs miss their derated 55 ps hold by up to 17 ps with
-  ideal clocks. The plan meets this with the SRAM clock lead of the clock
+  ideal clocks. The specification meets this with the SRAM clock lead of the clock
   tree, which this run does not reach.
 - The placement gate counted the three reset inputs and the sixteen
   scan_in pins as unconstrained, although set_max_delay bounds them and
