@@ -10,7 +10,9 @@ SIGNOFF := signoff run $(CONFIG)
 
 include flow/flow.mk
 
-.PHONY: ci test tables model vectors bench function early xcheck xcheck-selftest
+.PHONY: ci test tables model vectors bench function early xcheck xcheck-selftest \
+        signoff signoff-run own-checks own-checks-selftest scan-shift xcheck-netlist \
+        clock-report hold-table cell-report views
 
 # ------------------------------------------------------------------------------
 # Generated sources and the reference model
@@ -42,10 +44,69 @@ bench:
 	$(SIGNOFF) --only lock,design,bench -j $(FLOW_CORES) --out build/signoff/bench
 
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants -j $(FLOW_CORES) --out build/signoff/function
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage -j $(FLOW_CORES) --out build/signoff/function
 
 early: flow-place
 	$(SIGNOFF) --early $(FLOW_RESULTS)/3_place.odb
+
+# ------------------------------------------------------------------------------
+# Sign-off of the routed design
+# ------------------------------------------------------------------------------
+
+FINAL_DB      := $(FLOW_RESULTS)/6_final.odb
+FINAL_SPEF    := $(FLOW_RESULTS)/6_final.spef
+FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
+CHAIN_FILE    := $(FLOW_RESULTS)/scan_chains.txt
+REPORTS       := build/reports
+OWN_CHECK     := env CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF) REPORT_DIR=$(REPORTS) \
+                 openroad -no_init -no_splash -threads 2 -exit
+
+signoff-run: flow-final
+	$(SIGNOFF) -j $(FLOW_CORES) --out build/signoff/full
+
+scan-shift: flow-final
+	bash scripts/scan_shift.sh $(FINAL_NETLIST) $(CHAIN_FILE) build/scan_shift
+
+xcheck-netlist: flow-final
+	bash scripts/xcheck_netlist.sh $(FINAL_NETLIST) build/xcheck_netlist
+
+clock-report: flow-final
+	$(OWN_CHECK) scripts/clock_report.tcl
+
+hold-table: flow-final
+	$(OWN_CHECK) scripts/hold_buffers.tcl
+
+cell-report: flow-final
+	$(OWN_CHECK) scripts/cell_report.tcl
+
+own-checks: scan-shift xcheck-netlist clock-report hold-table cell-report
+	$(MAKE) check-floorplan CHECK_DB=$(FINAL_DB)
+
+own-checks-selftest: flow-final
+	env SELFTEST_DB=$(FINAL_DB) bash scripts/own_checks_selftest.sh
+	bash scripts/scan_shift.sh --selftest $(FINAL_NETLIST) $(CHAIN_FILE) build/scan_shift_selftest
+	bash scripts/xcheck_netlist.sh --selftest $(FINAL_NETLIST) build/xcheck_netlist_selftest
+
+# Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC
+VIEWS := build/views
+
+views: flow-final
+	mkdir -p $(VIEWS)
+	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_NETLIST) $(FINAL_SPEF) $(VIEWS)/
+	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+	env CHECK_DB=$(FINAL_DB) VIEW_DIR=$(VIEWS) openroad -no_init -no_splash -exit flow/abstract.tcl
+	for corner in SS TT FF; do \
+	  env CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF) CHECK_CORNER=$$corner VIEW_DIR=$(VIEWS) \
+	    openroad -no_init -no_splash -threads 2 -exit flow/views.tcl || exit 1; \
+	done
+
+# Every check runs, and the target fails afterwards if any of them failed.
+signoff:
+	$(MAKE) flow-final
+	status=0; \
+	$(MAKE) signoff-run || status=1; \
+	$(MAKE) -k own-checks own-checks-selftest || status=1; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -29,14 +29,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ----------------------------------------------------------------------------
 
 # Scan enable is held low in functional mode. The flow leaves it free (no
-# sign-off mode variable), so that repair also sees the shift paths. There it
-# is timed against core_clk with no external delay, because the tester sets
-# it long before a capture edge and mode shift holds it to the tester budget.
+# sign-off mode variable), so that repair also sees the shift paths.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
-} else {
-  set_input_delay -clock core_clk -max 0 [get_ports scan_en]
-  set_input_delay -clock core_clk -min 0 [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------
@@ -71,6 +66,14 @@ set_output_delay {*}$core_outside -min 0   $state_outputs
 
 set_input_delay  {*}$core_outside -max 400 [get_ports frame_strobe]
 set_input_delay  {*}$core_outside -min 0   [get_ports frame_strobe]
+
+# In the flow, scan enable is timed against core_clk with no external delay,
+# because the tester sets it long before a capture edge and mode shift holds
+# it to the tester budget.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
+  set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+}
 
 # ----------------------------------------------------------------------------
 # dfe_clk interface

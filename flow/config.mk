@@ -120,4 +120,30 @@ export PLACE_DENSITY          = 0.66
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
-export SKIP_REPORT_METRICS    = 0
+export SKIP_REPORT_METRICS    = 1
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# SDC_FILE is not set in the later stages, so the hooks read the constraints
+# under a name of their own.
+export CONSTRAINTS_SDC = $(SDC_FILE)
+
+export PRE_CTS_TCL  = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+
+# Port budgets and the SRAM lead follow the built tree, so repair runs in
+# cts_post.tcl after the SDC is read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# SLVT buffers keep the insertion delay at SS under 350 ps (326 ps at most in
+# the placement-stage estimate of the first tree).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+                  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+                  -root_buf BUFx16f_ASAP7_75t_SL
+
+# Hold is repaired 8 ps past zero, for the gap between the placement and
+# global-route estimates and the extracted parasitics.
+export HOLD_SLACK_MARGIN  = 8
+export SETUP_SLACK_MARGIN = 0

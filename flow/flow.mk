@@ -29,7 +29,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 OPENROAD_CHECK = openroad -no_init -no_splash -threads $(FLOW_CORES) -exit
 
-.PHONY: flow-synth flow-floorplan flow-place flow-gate flow-gui flow-clean \
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-shift-hold flow-route \
+        flow-final flow-gate flow-gui flow-clean \
         flow-redo-synth flow-redo-floorplan flow-redo-place \
         check-floorplan check-floorplan-selftest
 
@@ -47,13 +48,40 @@ flow-synth:
 	if [ -f $$results/clock_period.txt ] && [ "$$(cat $$results/clock_period.txt)" != "$$period" ]; then \
 	  rm -f $$results/clock_period.txt; \
 	fi
+	bash $(FLOW_MK_DIR)/stage_key.sh refresh
 	$(ORFS) synth
+	bash $(FLOW_MK_DIR)/stage_key.sh store synth
 
 flow-floorplan: flow-synth
 	$(ORFS) floorplan
+	bash $(FLOW_MK_DIR)/stage_key.sh store floorplan
 
 flow-place: flow-floorplan
 	$(ORFS) place
+	bash $(FLOW_MK_DIR)/stage_key.sh store place
+
+flow-cts: flow-place
+	$(ORFS) cts
+	bash $(FLOW_MK_DIR)/stage_key.sh store cts
+
+# Hold in mode shift is repaired on the tree-stage database, which then
+# replaces the copy that global routing reads.
+$(FLOW_RESULTS)/4_2_shift_hold.odb: $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_MK_DIR)/shift_hold.tcl $(FLOW_ROOT)/constraints/shift.sdc
+	env SHIFT_SDC=$(FLOW_ROOT)/constraints/shift.sdc \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+	test -f $@
+	cp $@ $(FLOW_RESULTS)/4_cts.odb
+
+flow-shift-hold: flow-cts $(FLOW_RESULTS)/4_2_shift_hold.odb
+	bash $(FLOW_MK_DIR)/stage_key.sh store shift_hold
+
+flow-route: flow-shift-hold
+	$(ORFS) route
+	bash $(FLOW_MK_DIR)/stage_key.sh store route
+
+flow-final: flow-route
+	$(ORFS) finish
+	bash $(FLOW_MK_DIR)/stage_key.sh store final
 
 flow-redo-synth:
 	$(ORFS) clean_synth synth
