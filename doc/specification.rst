@@ -478,23 +478,51 @@ rail.
 11 Clock trees
 ==============
 
-The core_clk root is at the southwest pin, so a buffered trunk on M6 and M7
-carries it to the middle of the block before the tree fans out. The SRAM clock
-pins are hung on the register tree, each leading the registers that drive its
-inputs by about 25 ps at SS and at least 15 ps at FF, so that macro hold is
-met by skew. The dfe_clk and ring_clk roots are delayed to match core_clk's
-mean latency. Insertion delay is at most 350 ps on core_clk and dfe_clk, and
-skew at most 80 ps within each domain, at every corner.
+The trees are built by the tree builder with SLVT buffers (BUFx4, BUFx8 and
+BUFx12, BUFx16f at the roots), and clock wires are estimated on M5. The
+core_clk tree starts at the southwest pin. Its root segment, from the pin to
+the top of the tree, is buffered by the builder, which also puts delay
+buffers at the root so that the branches behind the clock gates arrive with
+the register tree. A hand-placed trunk on M6 and M7 was tried and dropped,
+because the builder then leaves every net driven by a buffer without a tree.
+
+Each SRAM clock pin is taken off the tree before it is built and is then
+driven by a BUFx8 of its own beside the pin. The driver's input joins the
+register tree on the branch of the nearest register that drives one of the
+macro's inputs, at the level that gives the macro the largest lead over those
+registers, up to 15 ps at FF. A gated tree's own root (the clock gate output)
+may be used, the port net may not. The lead meets the macro hold time by
+skew. Where the branch gives less, hold buffers make up the rest.
+
+The dfe_clk and ring_clk trees are shallower than core_clk's, and the three
+clock ports share no cell. Chains of BUFx2 buffers at the dfe_clk and ring_clk
+roots bring the mean latency of each tree to within half a buffer delay of
+core_clk's at FF. This keeps the synchronous crossing and every path between
+domains in mode shift within the hold margin.
+
+Insertion delay is at most 350 ps on core_clk and dfe_clk, and skew at most
+80 ps within each domain, at every corner and in both modes. Both are
+measured from the late arrivals at the register and SRAM clock pins, with the
+5% OCV derates, by the project's clock report. The constraints set no limit
+on clock-path slew.
 
 12 Test
 =======
 
 Every flop is a scan flop. Synthesis maps to DFFHQN (DFFHQx4 is excluded), and
-the flow swaps each for SDFH after the floorplan. There are 16 chains, each in
-one clock domain, stitched by location after placement. No chain ends on a
-synchronizer's first stage. Clock gates are ICG cells with SE on ``scan_en``.
+the flow swaps each for SDFH after the floorplan. SDFH has only a QN output,
+so every hop inverts. There are 16 chains, each in one clock domain: 11 on
+core_clk, 4 on dfe_clk and 1 on ring_clk, split by flop count. They are
+stitched by location after placement. After the clock tree is built the flops
+of each chain are regrouped by the clock net at their clock pin, so that
+nearly every hop stays within one leaf. No chain ends on a synchronizer's
+first stage, and no chain crosses a domain, so no lockup latch is used. Clock
+gates are ICG cells with SE on ``scan_en``.
+
 In mode ``func`` scan_en is 0. In mode ``shift`` scan_clk drives all three
-clock pins and scan_en is 1.
+clock pins and scan_en is left free, so that the capture cycle is timed too.
+The flow repairs hold with the functional constraints after the tree and then
+again with the shift constraints, because ORFS reads one SDC a session.
 
 13 Units
 ========

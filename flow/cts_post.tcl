@@ -88,18 +88,21 @@ proc input_registers { inst } {
   return $found
 }
 
-# Each macro starts on the leaf net of the nearest register that drives one
-# of its inputs and climbs that register's branch, one buffer level a round,
-# until it leads the mean arrival of its input registers on the same tree by
-# 15 ps at the fast corner, or is two levels above the leaf. The lead meets
-# the macro hold time by skew, not by buffers on some 80 inputs a macro.
-# Higher nets span the die, and a macro pin there slows the whole tree. Nets
-# driven by a clock gate or a port are never taken, because a macro pin there
-# loads the gate's weak output or the root wire.
-set lead_floor 15.0
-set sram_branch [dict create]
-set sram_level  [dict create]
-set sram_source [dict create]
+# Each macro gets a clock driver of its own beside its clock pin, because a
+# macro pin hung straight on the tree stretched a leaf net across the array
+# and arrived 50 to 65 ps after its registers. The driver's input starts on
+# the leaf net of the nearest register that drives one of the macro's inputs
+# and climbs that register's branch, one level a round, until the macro leads
+# the mean arrival of its input registers on the same tree by 15 ps at the
+# fast corner. The lead meets the macro hold time by skew, not by buffers on
+# some 80 inputs a macro. A gated tree's own root, the clock gate output, may
+# be taken; the port net may not.
+set lead_floor   15.0
+set driver_cell  BUFx8_ASAP7_75t_SL
+set sram_branch  [dict create]
+set sram_level   [dict create]
+set sram_source  [dict create]
+set sram_driver  [dict create]
 
 foreach entry $::sram_clock_sources {
   lassign $entry inst_name source_name
@@ -120,7 +123,14 @@ foreach entry $::sram_clock_sources {
       lappend path $net
       set net [[[$driver getInst] findITerm A] getNet]
     }
-    if { $net != $source || [llength $path] == 0 } {
+    if { $net != $source } {
+      continue
+    }
+    set driver [driver_iterm $source]
+    if { $driver != "NULL" && [regexp {^ICG} [[[$driver getInst] getMaster] getName]] } {
+      lappend path $source
+    }
+    if { [llength $path] == 0 } {
       continue
     }
     lassign [$iterm getAvgXY] found x y
@@ -136,10 +146,34 @@ foreach entry $::sram_clock_sources {
     [$inst findITerm clk] connect $source
     continue
   }
-  dict set sram_branch $inst_name [lrange $best_path 0 2]
+  # The driver stands just outside the macro edge that carries the pins.
+  set box [$inst getBBox]
+  set centre_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  if { $macro_x < $centre_x } {
+    set driver_x [expr { [$box xMin] - round(1.5 * $dbu) }]
+  } else {
+    set driver_x [expr { [$box xMax] + round(0.5 * $dbu) }]
+  }
+  set base [string map {. _} $inst_name]
+  set driver_inst [odb::dbInst_create $block [[ord::get_db] findMaster $driver_cell] ${base}_clock_driver]
+  $driver_inst setLocation $driver_x $macro_y
+  $driver_inst setPlacementStatus PLACED
+  set clock_net [odb::dbNet_create $block ${base}_clock]
+  $clock_net setSigType CLOCK
+  [$driver_inst findITerm Y] connect $clock_net
+  [$inst findITerm clk] connect $clock_net
+  [$driver_inst findITerm A] connect [lindex $best_path 0]
+
+  dict set sram_branch $inst_name [lrange $best_path 0 3]
   dict set sram_level  $inst_name 0
   dict set sram_source $inst_name $source_name
-  [$inst findITerm clk] connect [lindex $best_path 0]
+  dict set sram_driver $inst_name [$driver_inst getName]
+}
+
+proc move_driver { block driver_name net } {
+  set input [[$block findInst $driver_name] findITerm A]
+  $input disconnect
+  $input connect $net
 }
 
 # Whether a register's clock pin hangs below the net, through buffers
@@ -178,7 +212,7 @@ proc sram_lead { inst source which } {
 }
 
 set sram_leads [dict create]
-for { set round 0 } { $round < 3 } { incr round } {
+for { set round 0 } { $round < 4 } { incr round } {
   estimate_parasitics -placement
   set moved 0
   dict for {inst_name path} $sram_branch {
@@ -187,14 +221,12 @@ for { set round 0 } { $round < 3 } { incr round } {
     set source [$block findNet [dict get $sram_source $inst_name]]
     set lead   [sram_lead $inst $source early]
     dict lappend sram_leads $inst_name $lead
-    if { $lead >= $lead_floor || $level + 1 >= [llength $path] || [llength [dict get $sram_leads $inst_name]] <= $level } {
+    if { $lead >= $lead_floor || $level + 1 >= [llength $path] } {
       continue
     }
     incr level
     dict set sram_level $inst_name $level
-    set clock_iterm [$inst findITerm clk]
-    $clock_iterm disconnect
-    $clock_iterm connect [lindex $path $level]
+    move_driver $block [dict get $sram_driver $inst_name] [lindex $path $level]
     incr moved
   }
   if { $moved == 0 } {
@@ -202,26 +234,29 @@ for { set round 0 } { $round < 3 } { incr round } {
   }
 }
 
-# A higher net does not always lead by more, since its wire to the macro can
-# be long. Each macro returns to the level that gave the largest lead.
+# A higher net does not always lead by more, since its wire to the driver can
+# be long. A macro that never reached the floor returns to the level that gave
+# the largest lead.
 dict for {inst_name leads} $sram_leads {
+  if { [lindex $leads end] >= $lead_floor } {
+    continue
+  }
   set best 0
   for { set level 1 } { $level < [llength $leads] } { incr level } {
     if { [lindex $leads $level] > [lindex $leads $best] } {
       set best $level
     }
   }
-  set clock_iterm [[$block findInst $inst_name] findITerm clk]
-  $clock_iterm disconnect
-  $clock_iterm connect [lindex [dict get $sram_branch $inst_name] $best]
+  move_driver $block [dict get $sram_driver $inst_name] [lindex [dict get $sram_branch $inst_name] $best]
 }
 estimate_parasitics -placement
 
 dict for {inst_name path} $sram_branch {
   set inst [$block findInst $inst_name]
   set source [$block findNet [dict get $sram_source $inst_name]]
-  utl::info FLW 921 [format "%-40s on %-44s lead %5.1f ps slow, %5.1f ps fast" \
-    $inst_name [[[$inst findITerm clk] getNet] getName] \
+  set driver [$block findInst [dict get $sram_driver $inst_name]]
+  utl::info FLW 921 [format "%-40s from %-44s lead %5.1f ps slow, %5.1f ps fast" \
+    $inst_name [[[$driver findITerm A] getNet] getName] \
     [sram_lead $inst $source late] [sram_lead $inst $source early]]
 }
 
@@ -291,6 +326,7 @@ source $::env(FLOW_DIR)/scan_reorder.tcl
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+global_connect
 estimate_parasitics -placement
 report_tns
 report_wns

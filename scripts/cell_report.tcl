@@ -6,17 +6,12 @@
 # Run in openroad from the project root. CHECK_DB names the database and
 # CELL_REPORT the report file.
 
-proc setting { name default } {
-  if { [info exists ::env($name)] && $::env($name) ne "" } {
-    return $::env($name)
-  }
-  return $default
-}
+source [file join [file dirname [info script]] own_checks_common.tcl]
 
 set results    build/flow/results/asap7/ernak_mgs/base
-set check_db   [setting CHECK_DB $results/6_final.odb]
-set report_dir [setting REPORT_DIR build/own_checks]
-set report     [setting CELL_REPORT $report_dir/cell_report.txt]
+set check_db   [own_setting CHECK_DB $results/6_final.odb]
+set report_dir [own_setting REPORT_DIR build/own_checks]
+set report     [own_setting CELL_REPORT $report_dir/cell_report.txt]
 
 set slvt_limit_pct 35.0
 

@@ -9,13 +9,8 @@
 # REPORT_DIR holds the session logs.
 
 set own_tag CLOCK
-proc setting { name default } {
-  if { [info exists ::env($name)] && $::env($name) ne "" } {
-    return $::env($name)
-  }
-  return $default
-}
-set report_dir [setting REPORT_DIR build/own_checks]
+source [file join [file dirname [info script]] own_checks_common.tcl]
+set report_dir [own_setting REPORT_DIR build/own_checks]
 file mkdir $report_dir/clock
 
 # Limits in ps. The lead is the mean clock arrival of the registers that
@@ -32,23 +27,18 @@ set tree_ports       {core_clk dfe_clk ring_clk}
 # All sessions
 # ------------------------------------------------------------------------------
 
-if { [setting CHECK_CORNER ""] eq "" } {
+if { [own_setting CHECK_CORNER ""] eq "" } {
   set script   [file normalize [info script]]
-  set report   [setting CLOCK_REPORT $report_dir/clock_report.txt]
-  set timeout  [setting CHECK_TIMEOUT 3600]
+  set report   [own_setting CLOCK_REPORT $report_dir/clock_report.txt]
   set failures {}
   set sections {}
 
-  foreach mode [setting CHECK_MODES "func shift"] {
-    foreach corner [setting CHECK_CORNERS "SS TT FF"] {
+  foreach mode [own_setting CHECK_MODES "func shift"] {
+    foreach corner [own_setting CHECK_CORNERS "SS TT FF"] {
       set part $report_dir/clock/${mode}_$corner.txt
       set log  $report_dir/clock/${mode}_$corner.log
       file delete -force $part
-      set ::env(CHECK_MODE)   $mode
-      set ::env(CHECK_CORNER) $corner
-      set status [catch { exec timeout $timeout openroad -no_init -no_splash -threads 2 \
-        -exit $script >& $log } message]
-      unset ::env(CHECK_CORNER)
+      lassign [own_session $script $mode $corner $log] status message
 
       set session_failures {}
       set channel [open $log r]
@@ -85,7 +75,7 @@ if { [setting CHECK_CORNER ""] eq "" } {
   if { [llength $failures] } {
     exit 1
   }
-  puts "CLOCK PASS modes [setting CHECK_MODES "func shift"], corners [setting CHECK_CORNERS "SS TT FF"]"
+  puts "CLOCK PASS modes [own_setting CHECK_MODES "func shift"], corners [own_setting CHECK_CORNERS "SS TT FF"]"
   exit 0
 }
 

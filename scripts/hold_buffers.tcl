@@ -9,13 +9,8 @@
 # REPORT_DIR holds the session logs.
 
 set own_tag HOLD
-proc setting { name default } {
-  if { [info exists ::env($name)] && $::env($name) ne "" } {
-    return $::env($name)
-  }
-  return $default
-}
-set report_dir [setting REPORT_DIR build/own_checks]
+source [file join [file dirname [info script]] own_checks_common.tcl]
+set report_dir [own_setting REPORT_DIR build/own_checks]
 file mkdir $report_dir/hold
 
 # The limit is a share of the standard-cell area, which leaves out macros,
@@ -29,24 +24,19 @@ set hold_pattern {^hold[0-9]+$}
 # All sessions
 # ------------------------------------------------------------------------------
 
-if { [setting CHECK_CORNER ""] eq "" } {
+if { [own_setting CHECK_CORNER ""] eq "" } {
   set script   [file normalize [info script]]
-  set report   [setting HOLD_REPORT $report_dir/hold_buffers.txt]
-  set timeout  [setting CHECK_TIMEOUT 3600]
+  set report   [own_setting HOLD_REPORT $report_dir/hold_buffers.txt]
   set failures {}
   set rows     {}
   set header   ""
 
-  foreach mode [setting CHECK_MODES "func shift"] {
-    foreach corner [setting CHECK_CORNERS "SS TT FF"] {
+  foreach mode [own_setting CHECK_MODES "func shift"] {
+    foreach corner [own_setting CHECK_CORNERS "SS TT FF"] {
       set part $report_dir/hold/${mode}_$corner.txt
       set log  $report_dir/hold/${mode}_$corner.log
       file delete -force $part
-      set ::env(CHECK_MODE)   $mode
-      set ::env(CHECK_CORNER) $corner
-      set status [catch { exec timeout $timeout openroad -no_init -no_splash -threads 2 \
-        -exit $script >& $log } message]
-      unset ::env(CHECK_CORNER)
+      lassign [own_session $script $mode $corner $log] status message
 
       if { $status || ![file exists $part] } {
         lappend failures "HOLD FAIL $mode $corner: session ended with '$message', see $log"

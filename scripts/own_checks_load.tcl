@@ -10,12 +10,7 @@
 # in a session, because OpenROAD mixes the delays of libraries loaded for
 # several corners.
 
-proc own_setting { name default } {
-  if { [info exists ::env($name)] && $::env($name) ne "" } {
-    return $::env($name)
-  }
-  return $default
-}
+source [file join [file dirname [info script]] own_checks_common.tcl]
 
 # A check that cannot load its input must fail, never report nothing.
 proc own_abort { tag message } {

@@ -7,11 +7,8 @@
 set -uo pipefail
 
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
-FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
-CELL_DIR=$FLOW_HOME/platforms/asap7/verilog/stdcell
-CELL_FILES=(asap7sc7p5t_AO_RVT_TT_201020 asap7sc7p5t_INVBUF_RVT_TT_201020
-            asap7sc7p5t_OA_RVT_TT_201020 asap7sc7p5t_SEQ_RVT_TT_220101
-            asap7sc7p5t_SIMPLE_RVT_TT_201020 empty)
+source "$ROOT/scripts/sim_common.sh" || exit 1
+
 SIM_TIMEOUT=${SCAN_SIM_TIMEOUT:-1800}
 
 usage() {
@@ -241,30 +238,6 @@ netlist_tool() {
 }
 
 # ------------------------------------------------------------------------------
-# Cell models
-# ------------------------------------------------------------------------------
-
-# The PDK models cover the R cells only, so the L and SL names are made from
-# them by renaming. The copies stay in the work folder.
-cell_models() {
-  local work=$1
-  local library=$work/cells
-  mkdir -p "$library"
-  CELL_MODELS=()
-  for file in "${CELL_FILES[@]}"; do
-    if [ ! -f "$CELL_DIR/$file.v" ]; then
-      echo "SCAN FAIL cell model $CELL_DIR/$file.v not found"
-      exit 1
-    fi
-    CELL_MODELS+=("$CELL_DIR/$file.v")
-    for vt in L SL; do
-      sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" "$CELL_DIR/$file.v" > "$library/${file}_$vt.v"
-      CELL_MODELS+=("$library/${file}_$vt.v")
-    done
-  done
-}
-
-# ------------------------------------------------------------------------------
 # One check: NETLIST CHAINS WORK
 # ------------------------------------------------------------------------------
 
@@ -337,7 +310,7 @@ selftest() {
   local swap_two
 
   mkdir -p "$work"
-  cell_models "$work"
+  cell_models SCAN "$work"
 
   cut_chain=$(awk 'END { print int(NR / 2) }' "$chains")
   if ! netlist_tool cut "$netlist" "$chains" "$cut_chain" "$work/cut.v" > "$work/cut.log" 2>&1; then
@@ -397,12 +370,7 @@ selftest() {
 # Main
 # ------------------------------------------------------------------------------
 
-for tool in python3 iverilog vvp timeout; do
-  if ! command -v "$tool" > /dev/null; then
-    echo "SCAN FAIL $tool not found"
-    exit 1
-  fi
-done
+require_tools SCAN python3 iverilog vvp timeout
 
 mode=check
 if [ "${1:-}" = "--selftest" ]; then
@@ -418,5 +386,5 @@ if [ "$mode" = selftest ]; then
   selftest "$netlist" "$chains" "$work/selftest"
   exit $?
 fi
-cell_models "$work"
+cell_models SCAN "$work"
 run_check "$netlist" "$chains" "$work"

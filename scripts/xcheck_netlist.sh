@@ -7,11 +7,8 @@
 set -uo pipefail
 
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
-FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
-CELL_DIR=$FLOW_HOME/platforms/asap7/verilog/stdcell
-CELL_FILES=(asap7sc7p5t_AO_RVT_TT_201020 asap7sc7p5t_INVBUF_RVT_TT_201020
-            asap7sc7p5t_OA_RVT_TT_201020 asap7sc7p5t_SEQ_RVT_TT_220101
-            asap7sc7p5t_SIMPLE_RVT_TT_201020 empty)
+source "$ROOT/scripts/sim_common.sh" || exit 1
+
 SIM_TIMEOUT=${XCHECK_SIM_TIMEOUT:-3600}
 CUT_FLOP='u_ring_reset_sync.stage2'
 
@@ -21,35 +18,9 @@ usage() {
 }
 
 # ------------------------------------------------------------------------------
-# Cell models
-# ------------------------------------------------------------------------------
-
-# The PDK models cover the R cells only, so the L and SL names are made from
-# them by renaming. The copies stay in the work folder.
-cell_models() {
-  local work=$1
-  local library=$work/cells
-  mkdir -p "$library"
-  CELL_MODELS=()
-  for file in "${CELL_FILES[@]}"; do
-    if [ ! -f "$CELL_DIR/$file.v" ]; then
-      echo "XCHECK FAIL cell model $CELL_DIR/$file.v not found"
-      exit 1
-    fi
-    CELL_MODELS+=("$CELL_DIR/$file.v")
-    for vt in L SL; do
-      sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" "$CELL_DIR/$file.v" > "$library/${file}_$vt.v"
-      CELL_MODELS+=("$library/${file}_$vt.v")
-    done
-  done
-}
-
-# ------------------------------------------------------------------------------
 # One simulation: NAME NETLIST WORK [DEFINE]
 # ------------------------------------------------------------------------------
 
-# Prints the bench's verdict line and returns 0 only for a PASS line from a
-# simulation that ended cleanly.
 simulate() {
   local name=$1
   local netlist=$2
@@ -59,24 +30,14 @@ simulate() {
   local status=0
 
   mkdir -p "$work"
-  if ! iverilog -g2012 -o "$work/$name.vvp" -s xcheck_netlist_tb ${define:+-D$define} \
-       "$ROOT/tb/models/xcheck_netlist_macros.sv" "$ROOT/tb/xcheck_netlist_tb.sv" \
-       "$netlist" "${CELL_MODELS[@]}" > "$work/$name.compile.log" 2>&1; then
+  if ! iverilog -g2012 -I "$ROOT/tb" -o "$work/$name.vvp" -s xcheck_netlist_tb ${define:+-D$define} \
+       "$ROOT/tb/models/xcheck_sram.sv" "$ROOT/tb/models/xcheck_netlist_macros.sv" \
+       "$ROOT/tb/xcheck_netlist_tb.sv" "$netlist" "${CELL_MODELS[@]}" > "$work/$name.compile.log" 2>&1; then
     echo "XCHECK FAIL $name: compilation failed, see $work/$name.compile.log"
     return 1
   fi
   timeout "$SIM_TIMEOUT" vvp -n "$work/$name.vvp" > "$log" 2>&1 || status=$?
-
-  if [ "$status" -eq 0 ] && grep -q '^XCHECK PASS' "$log"; then
-    grep '^XCHECK PASS' "$log" | sed "s/^XCHECK PASS/XCHECK PASS $name:/"
-    return 0
-  fi
-  if grep -q '^XCHECK FAIL' "$log"; then
-    grep '^XCHECK FAIL' "$log" | head -1 | sed "s/^XCHECK FAIL/XCHECK FAIL $name:/"
-  else
-    echo "XCHECK FAIL $name: no verdict (exit $status), see $log"
-  fi
-  return 1
+  xcheck_verdict "$name" "$log" "$status"
 }
 
 # ------------------------------------------------------------------------------
@@ -111,12 +72,7 @@ PY
 # Main
 # ------------------------------------------------------------------------------
 
-for tool in python3 iverilog vvp timeout; do
-  if ! command -v "$tool" > /dev/null; then
-    echo "XCHECK FAIL $tool not found"
-    exit 1
-  fi
-done
+require_tools XCHECK python3 iverilog vvp timeout
 
 mode=check
 if [ "${1:-}" = "--selftest" ]; then
@@ -127,7 +83,7 @@ fi
 netlist=$(realpath -e "$1" 2> /dev/null) || { echo "XCHECK FAIL netlist $1 not found"; exit 1; }
 work=$(realpath -m "${2:-$ROOT/build/xcheck_netlist}")
 mkdir -p "$work"
-cell_models "$work"
+cell_models XCHECK "$work"
 
 if [ "$mode" = check ]; then
   simulate reset "$netlist" "$work"

@@ -6,16 +6,16 @@
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
+source scripts/sim_common.sh
 
 WORK=build/xcheck
-SOURCES=(tb/models/xcheck_models.sv tb/models/fakeram7_128x64.sv rtl/*.sv tb/xcheck_tb.sv)
+SOURCES=(tb/models/xcheck_sram.sv tb/models/xcheck_models.sv tb/models/fakeram7_128x64.sv
+         rtl/*.sv tb/xcheck_tb.sv)
 
 # ------------------------------------------------------------------------------
 # One simulation: NAME [DEFINE]
 # ------------------------------------------------------------------------------
 
-# Prints the bench's verdict line and returns 0 only for a PASS line from a
-# simulation that ended cleanly.
 simulate() {
   local name=$1
   local define=${2:-}
@@ -23,23 +23,13 @@ simulate() {
   local status=0
 
   mkdir -p "$WORK"
-  if ! iverilog -g2012 -o "$WORK/$name.vvp" -s xcheck_tb ${define:+-D$define} "${SOURCES[@]}" \
+  if ! iverilog -g2012 -I tb -o "$WORK/$name.vvp" -s xcheck_tb ${define:+-D$define} "${SOURCES[@]}" \
        > "$WORK/$name.compile.log" 2>&1; then
     echo "XCHECK FAIL $name: compilation failed, see $WORK/$name.compile.log"
     return 1
   fi
   vvp -n "$WORK/$name.vvp" > "$log" 2>&1 || status=$?
-
-  if [ "$status" -eq 0 ] && grep -q '^XCHECK PASS' "$log"; then
-    grep '^XCHECK PASS' "$log" | sed "s/^XCHECK PASS/XCHECK PASS $name:/"
-    return 0
-  fi
-  if grep -q '^XCHECK FAIL' "$log"; then
-    grep '^XCHECK FAIL' "$log" | head -1 | sed "s/^XCHECK FAIL/XCHECK FAIL $name:/"
-  else
-    echo "XCHECK FAIL $name: no verdict (exit $status), see $log"
-  fi
-  return 1
+  xcheck_verdict "$name" "$log" "$status"
 }
 
 # ------------------------------------------------------------------------------
