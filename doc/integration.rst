@@ -67,3 +67,30 @@ A typical gap is programmed as follows:
 
 The gap must last at least the last window's start plus 147,616 core_clk
 cycles, or that window is reported as MISSED.
+
+5 Hand-off views
+================
+
+``make views`` writes the hand-off views of the routed block into
+``build/views``, as listed below.
+
+.. table:: Hand-off views
+
+   ======================  ==================================================
+   File                    Contents
+   ======================  ==================================================
+   6_final.gds             layout, with the kit's cells and the SRAM macros
+   ernak_mgs.lef           abstract of the block, pins on M4 (east and west)
+                           and M5 (north and south) at the die edges
+   ernak_mgs_SS.lib,       timing model of mode ``func`` for each corner,
+   ernak_mgs_TT.lib,       written from the extracted parasitics, one corner
+   ernak_mgs_FF.lib        a session
+   6_final.v               routed netlist, scan inserted
+   6_final.spef            extracted parasitics
+   func.sdc, shift.sdc     constraints of both modes
+   ======================  ==================================================
+
+The timing models see the clock pins with an ideal edge, so the integrator's
+own clock driver is not counted into the arcs. The models describe mode
+``func`` only. In mode ``shift`` the block is timed with ``shift.sdc`` against
+one tester clock on all three clock pins.

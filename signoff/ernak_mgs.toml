@@ -38,6 +38,24 @@ name  = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
 
 # ------------------------------------------------------------------------------
+# Supply bumps for IR analysis
+# ------------------------------------------------------------------------------
+
+# Each rail is fed at bumps on a 50 um pitch: every second M9 strap of the
+# rail (50.4 um apart) in rows 50 um apart, the two rails 25 um apart in x.
+[power]
+sources.VDD = [
+  ["M9",   7.36,  35.32], ["M9",  57.76,  35.32], ["M9", 108.16,  35.32], ["M9", 158.56,  35.32], ["M9", 208.96,  35.32],
+  ["M9",   7.36,  85.32], ["M9",  57.76,  85.32], ["M9", 108.16,  85.32], ["M9", 158.56,  85.32], ["M9", 208.96,  85.32],
+  ["M9",   7.36, 135.32], ["M9",  57.76, 135.32], ["M9", 108.16, 135.32], ["M9", 158.56, 135.32], ["M9", 208.96, 135.32],
+]
+sources.VSS = [
+  ["M9",  29.36,  35.32], ["M9",  79.76,  35.32], ["M9", 130.16,  35.32], ["M9", 180.56,  35.32],
+  ["M9",  29.36,  85.32], ["M9",  79.76,  85.32], ["M9", 130.16,  85.32], ["M9", 180.56,  85.32],
+  ["M9",  29.36, 135.32], ["M9",  79.76, 135.32], ["M9", 130.16, 135.32], ["M9", 180.56, 135.32],
+]
+
+# ------------------------------------------------------------------------------
 # Tester port budgets in mode shift (the tester's own, 20% of its period)
 # ------------------------------------------------------------------------------
 
