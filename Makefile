@@ -12,7 +12,7 @@ include flow/flow.mk
 
 .PHONY: ci test tables model vectors bench function early xcheck xcheck-selftest \
         signoff signoff-run own-checks own-checks-selftest scan-shift xcheck-netlist \
-        clock-report hold-table cell-report views
+        clock-report hold-table cell-report views picture
 
 # ------------------------------------------------------------------------------
 # Generated sources and the reference model
@@ -99,6 +99,10 @@ views: flow-final
 	  env CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF) CHECK_CORNER=$$corner VIEW_DIR=$(VIEWS) \
 	    openroad -no_init -no_splash -threads 2 -exit flow/views.tcl || exit 1; \
 	done
+
+# Layout picture of the routed block for the README
+picture: flow-final
+	klayout -b -r scripts/render_layout.py -rd src=$(FLOW_RESULTS)/6_final.def -rd dst=runs/layout.png
 
 # Every check runs, and the target fails afterwards if any of them failed.
 signoff:

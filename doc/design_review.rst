@@ -93,10 +93,11 @@ until that run exists.
          stream end shifted by one sample; bench run ``energy`` checks all
          768 energy words, ``workload`` words 0 to LANES
    R2    bench run ``energy`` passes from unknown memory contents; the
-         gate-level runs from random and all-ones memories are not run yet
+         sign-off gate-level runs of the synthesized and the routed netlist
+         pass from three random starts and from all ones (run final12)
    R3    every bench run checks idle control outputs after reset; the
-         four-state Icarus check ``scripts/xcheck_reset.sh`` passes and
-         fails, as it must, with core_rst_n held off
+         four-state Icarus checks of the RTL and of the routed netlist pass,
+         and each fails, as it must, on its faulty input (run final12)
    R4    bench run ``resets`` passes
    R5    bench run ``resets`` passes
    R6    bench run ``workload`` passes (three cells over four windows)
@@ -104,21 +105,32 @@ until that run exists.
          16-lane bound of 17,930 is listed as pending
    R8    ``make model`` passes; SEARCH_CYCLES lies within the schedule plus
          the drain in every run that reports it
-   R9    ``signoff run --early``: constrained and exceptions pass in both
-         modes; crossings needs the final netlist and is not run yet
+   R9    constrained and exceptions pass in both modes on the routed
+         design; crossings passes (10 of 10) once the synchronizer, reset
+         and held-data crossings are listed (run final12)
    R10   floorplan check passes the region rules; the density map is not
          read yet
    R11   utilization read 64.7% on the planned outline (run place12); on
          the outline of 227.52 x 170.64 um it reads 55.0% at the floorplan
          (run place12c)
-   R12   open: needs the clock tree
-   R13   open: needs the clock tree
+   R12   root delays of 8 and 10 BUFx2 matched the dfe_clk and ring_clk
+         means to core_clk's within 2 ps at FF at the placement estimate
+         (run cts12); after extraction they sit 4.4 and 13.6 ps behind it
+         at FF. In mode shift at FF, 53 of the 55 hold misses that the
+         project's own timing run lists are core_clk report and status
+         registers into ring_clk registers (run final12); the hold-buffer table by clock pair, mode and corner
+         is in run final12
+   R13   open: 3 of 12 macros lead their input registers by 15 ps or more
+         at FF; the capture-store macros trail theirs, and their input
+         hold is met by buffers instead (run final12)
    R14   floorplan check: every row segment has a tap within 30 um
    S1    bench run ``resets`` passes (restore within 140 cycles)
    S2    bench run ``collisions`` passes (INVALIDATED)
    S3    bench run ``energy`` passes (FRESH without NEW_ACCUM)
-   S4    constraint in place (``shift.sdc``); its hold run needs the routed
-         layout
+   S4    open: ``signoff run`` on the routed design misses hold in mode
+         shift at SS, TT and FF, on core_clk to ring_clk paths and from
+         scan_in pins; the ECO that repairs them on extracted wires has not
+         finished (run final12)
    S5    floorplan check passes with taps in every channel row
    S6    bench run ``resets`` passes
    ====  =================================================================

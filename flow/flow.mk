@@ -30,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 OPENROAD_CHECK = openroad -no_init -no_splash -threads $(FLOW_CORES) -exit
 
 .PHONY: flow-synth flow-floorplan flow-place flow-cts flow-shift-hold flow-route \
-        flow-final flow-gate flow-gui flow-clean \
+        flow-eco flow-final flow-gate flow-gui flow-clean \
         flow-redo-synth flow-redo-floorplan flow-redo-place \
         check-floorplan check-floorplan-selftest
 
@@ -78,6 +78,17 @@ flow-shift-hold: flow-cts $(FLOW_RESULTS)/4_2_shift_hold.odb
 flow-route: flow-shift-hold
 	$(ORFS) route
 	bash $(FLOW_MK_DIR)/stage_key.sh store route
+
+# The ECO on the routed database writes a copy over the one that the final
+# stage reads. It is not yet part of flow-final, because its first run was
+# stopped before detailed routing ended.
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_MK_DIR)/eco.tcl $(FLOW_ROOT)/constraints/shift.sdc
+	env SHIFT_SDC=$(FLOW_ROOT)/constraints/shift.sdc \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $@
+	cp $@ $(FLOW_RESULTS)/5_route.odb
+
+flow-eco: flow-route $(FLOW_RESULTS)/5_4_eco.odb
 
 flow-final: flow-route
 	$(ORFS) finish

@@ -45,7 +45,7 @@ prefix_of() {
     place)      echo "3_ scan_chains.txt" ;;
     cts)        echo "4_1 4_cts" ;;
     shift_hold) echo 4_2 ;;
-    route)      echo "5_ route.guide" ;;
+    route)      echo "5_1 5_2 5_3 5_route route.guide" ;;
     final)      echo "6_" ;;
   esac
 }
@@ -76,11 +76,14 @@ case ${1:-} in
         echo "stage_key: $stage and later stages are rebuilt"
         break
       fi
+      # One date for the whole stage, since make takes equal dates as up to
+      # date but reads a few nanoseconds between files as newer.
       sleep 1
+      stamp=$(date +%s)
       for prefix in $(prefix_of "$stage"); do
-        find "$RESULTS" "$LOGS" "$REPORTS" -maxdepth 1 -name "$prefix*" -exec touch {} +
+        find "$RESULTS" "$LOGS" "$REPORTS" -maxdepth 1 -name "$prefix*" -exec touch -d "@$stamp" {} +
       done
-      touch "$key_file"
+      touch -d "@$stamp" "$key_file"
       echo "stage_key: $stage reused"
     done
     ;;

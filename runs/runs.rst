@@ -11,21 +11,26 @@ Ernak-MGS runs
 ===========
 
 Each run that decided something is listed below, with the stage it reached.
-Timing is at SS with ideal clocks before the clock tree, in ps. TNS is in ns.
+Timing is at SS in ps, with ideal clocks before the clock tree, estimated
+wires up to global routing and extracted wires after it. TNS is in ns. Hold
+is the worst of mode func at FF and, for run final12, mode shift at SS.
 Area is the standard-cell area after scan replacement, without the macros.
 Overflow and DRC count are given once a run reaches global and detailed
-routing.
+routing (DRC is the router's count).
 
 .. table:: Runs
 
-   =============  =====  ======  ===========  ========  ========  =====  ====  =========
-   Run            LANES  Stage   WNS (ps)     TNS (ns)  Hold      Ovfl   DRC   Area um2
-   =============  =====  ======  ===========  ========  ========  =====  ====  =========
-   synth16        16     synth   --           --        --        --     --    11,542
-   place12        12     place   -220.5       -779      -17.1     --     --    12,194
-   place12b       12     place   -58.2        -3.66     -17.4     --     --    11,684
-   place12c       12     place   -40.8        -0.36     -17.0     --     --    12,004
-   =============  =====  ======  ===========  ========  ========  =====  ====  =========
+   =============  =====  ======  ===========  ========  ========  =====  ======  =========
+   Run            LANES  Stage   WNS (ps)     TNS (ns)  Hold      Ovfl   DRC     Area um2
+   =============  =====  ======  ===========  ========  ========  =====  ======  =========
+   synth16        16     synth   --           --        --        --     --      11,542
+   place12        12     place   -220.5       -779      -17.1     --     --      12,194
+   place12b       12     place   -58.2        -3.66     -17.4     --     --      11,684
+   place12c       12     place   -40.8        -0.36     -17.0     --     --      12,004
+   cts12          12     cts     -0.67        -0.001    +3.7      --     --      --
+   route12        12     droute  -0.113       -0.0001   --        0      22789   --
+   final12        12     final   +14.8        0         -61.7     0      0       12,405
+   =============  =====  ======  ===========  ========  ========  =====  ======  =========
 
 The records below give cause and fix for each.
 
@@ -41,3 +46,9 @@ The records below give cause and fix for each.
   outline.
 - *place12c* (``place12c.rst``): the split derotation multiply and lane flags
   on the final outline, which brought placed setup within 5% of the period.
+- *cts12* (``cts12.rst``): the first clock trees, which dropped the placed
+  trunk and gave each SRAM clock pin a driver of its own.
+- *route12* (``route12.rst``): the first routing, stopped in detailed
+  routing in favour of the fixed tree.
+- *final12* (``final12.rst``): the first routed design and its full
+  sign-off run, with the ECO that followed.

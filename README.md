@@ -8,40 +8,62 @@ the serving tracking loops around the gap. It is one flat ASAP7 block with
 12 SRAM macros, clocked at 1105.92 MHz (core_clk) with a synchronous 1:9
 dfe_clk and an asynchronous 250 MHz register ring.
 
-![Placed design](runs/place.png)
+![Routed design](runs/layout.png)
 
-The picture shows the placed design of run place12c: the capture store's
-eight macros on the south edge, the three energy macros and the serving-state
-macro on the north edge, and the PLL keep-out in the southwest corner.
+The picture shows the routed block (run final12) on M5 to M7: the power
+straps, the capture store's eight macros on the south edge, the three energy
+macros and the serving-state macro on the north edge, and the PLL keep-out in
+the southwest corner.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the constraints and
-the flow through detailed placement are in place; clock tree, routing, GDS and
-the full `signoff run` are not done yet. The RTL is not frozen.
+The design is **not signed off**. It is routed to GDS with no router
+violation, and functional timing passes setup and hold at SS, TT and FF. The
+full `signoff run` on the routed design fails on hold in mode shift (scan
+and functional input pins into their first registers) and on unbuffered scan
+ports, and the project's clock report fails on core_clk insertion delay and
+skew, both caused by the capture-store SRAM clock pins. Each miss stands in
+`signoff/pending` with its figure.
 
-Targets against measured results, from commit eaef1e0 (runs place12c and bench; the table names each run):
+The RTL is frozen at commit eaef1e0; `rtl/` has not changed since. Later RTL
+changes need a reason from a report, a review or a failing test. The outline
+is fixed at 227.52 x 170.64 um (4:3), die_area_um2 = 38,824, which gives
+54.1% utilization on the specification's definition for the frozen netlist
+at the floorplan (55.0% measured by the floorplan check, 54.4% after
+placement).
+
+Targets against measured results. The layout figures come from the routed
+database built by the flow of commit 7edc748 (run final12); the sign-off
+figures from `signoff run` on it with the configuration of this commit; the
+bench figures from commit eaef1e0 (RTL unchanged since).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Restore, gap end to last word | 140 core cycles | 134 | bench `workload` | met |
-| Window search at LANES = 12 | 24,654 cycles (1.03 x 1,088 x 22) | 23,624 | bench `workload` | met |
+| Window search at LANES = 12 | 24,654 cycles | 23,624 | bench `workload` | met |
 | Window search, locked bound | 17,930 cycles (16-lane value) | 23,624 | bench `workload` | pending, see below |
-| Bench runs on RTL | all pass | 8 of 8, 23 s | `make bench` | met |
-| Line and branch coverage | 90% | 99.7% / 99.6% | `signoff --only coverage` | met, not yet in CI |
-| Four-state reset check | no unknown control output | pass | `make xcheck` | met |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 28 / 18 | `make function` | met, 4 survivors listed below |
-| Lane schedule, LANES 12 to 20 | no read past 511, no double write | pass | `make model` | met |
-| Cells | about 50,000 | 91,567 at synthesis | place12c | over, see below |
-| Utilization, own definition | 54% at floorplan | 55.0% (54.4% after placement) | place12c | met (within 1 point) |
-| Setup at placement, SS | WNS about -45 ps or better | -40.8 ps, TNS -0.36 ns | place12c | met (ideal clocks, no repair) |
-| Setup, hold, all corners and modes | no violation | not run | | open |
-| Hold buffers | under 8% of cell area | not run | | open |
-| Insertion delay core_clk, dfe_clk | 350 ps | not run | | open |
-| Skew within each domain | 80 ps | not run | | open |
-| SLVT share | 35% of cells | 17.6% of placed cells | place12c | met at placement |
-| Static IR drop | 3% per rail | not run | | open |
-| DRC, LVS | clean | not run | | open |
+| Bench, coverage, mutants | pass, 90%, 85% / 70% | pass; 99.7% / 99.6%; 28 of 30 / 18 of 20 | `signoff` bench, coverage, mutants | met |
+| Gate-level bench, synthesized and final netlist | pass | 16 of 16 | `signoff` gatesim | met |
+| Equivalence, RTL to final netlist | equal | 6 of 6 | `signoff` equiv | met |
+| Setup and hold, mode func, SS/TT/FF | no violation | met at all three | final12, `signoff` slack | met |
+| Setup, mode shift | no violation | met | final12 | met |
+| Hold, mode shift | no violation | -61.7 ps SS, -33.6 ps FF (scan_in to first flop) | final12 | open (ECO written) |
+| Port buffers | every port buffered | 19 scan ports not | final12, `signoff` electrical | open (ECO written) |
+| Crossings | all listed and verified | 10 of 10 | `signoff --only crossings` | met |
+| Clock slew at TT | 60 ps | within | `signoff` clocks | met |
+| Insertion delay, core_clk | 350 ps | 388.1 ps SS (capture-store SRAM pin), 231.1 ps FF | `make clock-report` | open |
+| Insertion delay, dfe_clk | 350 ps | 304.9 ps SS | `make clock-report` | met |
+| Skew, core_clk / dfe_clk / ring_clk | 80 ps | 155.3 / 14.2 / 32.2 ps SS; 74.1 / 11.1 / 20.2 ps FF | `make clock-report` | core_clk open |
+| SRAM clock lead at FF | 15 ps or more | 3 of 12 macros | `make clock-report` | open |
+| Hold buffers | under 8% of cell area | 2,082 buffers, 152 um2, 1.23% | `make hold-table` | met |
+| SLVT share | 35% of cells | 19.6% | `make cell-report` | met |
+| Utilization, own definition | 54% at floorplan | 55.0% floorplan, 56.1% routed | floorplan check, cell report | met at floorplan |
+| Scan shift through 16 chains | every chain, exact length | 11,811 flops, pass | `make scan-shift` | met |
+| No unknown control output after reset | four-state | pass (RTL and final netlist) | `make xcheck`, `make xcheck-netlist` | met |
+| Global route overflow, router violations | 0 | 0, 0 | final12 | met |
+| LVS, routing trace | clean | pass | `signoff` lvs, routing | met |
+| Static IR drop, DRC | 3% per rail, clean | see `runs/final12.rst` | final12 | see record |
+| Cells | about 50,000 | 91,567 at synthesis, 93,252 routed | final12 | over, see below |
 
 LANES is 12. The first synthesis gave 89,363 cells at the planned 16 lanes,
 and every value from 12 to 20 is above 50,000, so the smallest comes nearest.
@@ -52,13 +74,14 @@ Four mutants of the second draw survive. Two change nothing at the ports
 while the resets meet their minimum lengths (the serving-state restore
 finish term and the reset of the ring node's energy acknowledge), one only
 keeps a lane clock gate open (power), and one is a WRITE_BUSY refusal that
-the ring's frame spacing never lets happen at these clock ratios. Each is
-listed, with its reason, until a test or a proof settles it.
+the ring's frame spacing never lets happen at these clock ratios.
 
-Open work, in order: clock trees with the SRAM clock lead and matched root
-delays, hold repair and the hold-buffer table, routing, GDS, the full
-`signoff run` in both modes at SS, TT and FF, gate-level simulation, the
-crossings check, IR drop, and RTL freeze with coverage in CI.
+Open work, in order: the routed-database ECO (`make flow-eco`: scan port
+buffers and hold repair in mode shift on extracted wires), which was stopped
+by the machine's memory limit in its first run; SRAM clock drivers placed
+beside their source in the tree stage, so that the capture-store macros stop
+arriving 50 to 106 ps after their registers; a hand-designed core_clk trunk,
+which the tree builder does not accept (run cts12).
 
 ## Repository
 
@@ -67,37 +90,40 @@ crossings check, IR drop, and RTL freeze with coverage in CI.
 | `doc/` | specification, interface, integration notes, design review (reStructuredText) |
 | `rtl/` | SystemVerilog, one module per file; `pss_sign_table.sv` and `nco_table.sv` are generated by `scripts/gen_tables.py` |
 | `model/` | bit-exact Python reference model and the lane schedule check |
-| `tb/` | top-level testbench and the 128x64 SRAM model |
+| `tb/` | top-level testbench, four-state reset testbenches, scan shift testbench, SRAM models |
 | `tests/cases/` | bench data, generated by `tests/cases/generate.py` from the model |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | ORFS configuration and Tcl hooks (floorplan, macros, pins, taps, grid, scan) |
-| `scripts/` | table generator and the floorplan check |
+| `flow/` | ORFS configuration and Tcl hooks: floorplan, macros, pins, taps, grid, scan, clock tree, shift hold, ECO, views |
+| `scripts/` | table generator, floorplan check, scan shift, reset checks, clock, hold-buffer and cell reports, layout picture |
 | `signoff/` | sign-off configuration, locked limits, pending items |
-| `runs/` | run table, run records and the layout picture |
+| `runs/` | run table, run records, sign-off record and the layout picture |
 
 ## Tools
 
-The project needs the `signoff` command, Verilator, Yosys with `read_slang`,
-OpenROAD and OpenROAD-flow-scripts with the asap7 platform (at `$FLOW_HOME`),
-and Python 3 with numpy. `.ci/run` installs the Debian packages it uses and
-fails if one of the EDA tools is missing.
+The project needs the `signoff` command, Verilator, Icarus Verilog, Yosys
+with `read_slang`, OpenROAD and OpenROAD-flow-scripts with the asap7 platform
+(at `$FLOW_HOME`), KLayout, and Python 3 with numpy. `.ci/run` installs the
+Debian packages it uses and fails if one of the EDA tools is missing.
 
 ## Commands
 
 The test command is `make ci`, which `.ci/run` calls. It checks the generated
-tables and bench data, runs the lane schedule check, runs
-`signoff run signoff/ernak_mgs.toml --only lock,design,bench,mutants`, takes
-the flow through detailed placement, holds the placed design to its
-constraints and supplies (`flow-gate`), runs `signoff run --early` on it, and
-runs the floorplan check and its self-test on a deliberately faulty database.
+tables and bench data, runs the lane schedule check and the four-state reset
+check with its self-test, runs `signoff run signoff/ernak_mgs.toml --only
+lock,design,bench,mutants,coverage`, takes the flow through detailed
+placement, holds the placed design to its constraints and supplies
+(`flow-gate`), runs `signoff run --early` on it, and runs the floorplan check
+and its self-test on a deliberately faulty database.
 
 | Target | Effect |
 |---|---|
-| `make bench` | lock, design and bench checks |
-| `make function` | the same with mutants |
-| `make model` | lane schedule check at every LANES |
-| `make flow-place` | synthesis, floorplan and placement under `build/flow` |
-| `make flow-redo-STAGE` | rerun one stage from its saved database |
-| `make check-floorplan` | floorplan and scan rules on the placed database |
+| `make function` | lock, design, bench, mutants and coverage checks |
+| `make flow-final` | synthesis to GDS under `build/flow`; stages whose inputs are unchanged are reused |
+| `make flow-eco` | the routed-database ECO (not yet part of `flow-final`) |
+| `make signoff` | `flow-final`, the full `signoff run`, and every own check with its self-test |
+| `make views` | GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC in `build/views` |
+| `make clock-report`, `hold-table`, `cell-report` | insertion delay and skew, hold-buffer table, utilization and SLVT share |
+| `make scan-shift`, `xcheck-netlist` | scan shift and four-state reset simulation of the final netlist |
+| `make picture` | `runs/layout.png` from the final DEF |
 
 `build/` holds every generated result and is not committed.
