@@ -32,7 +32,9 @@ routing (DRC is the router's count).
    final12        12     final   +14.8        0         -61.7     0      0       12,405
    =============  =====  ======  ===========  ========  ========  =====  ======  =========
 
-The records below give cause and fix for each.
+The records below give cause and fix for each. ``signoff.csv`` holds the
+main figures of the last recorded sign-off run, written by ``signoff run
+--record``.
 
 2 Records
 =========

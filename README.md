@@ -19,9 +19,9 @@ the southwest corner.
 
 The design is **not signed off**. It is routed to GDS with no router
 violation, and functional timing passes setup and hold at SS, TT and FF. The
-full `signoff run` on the routed design fails on hold in mode shift (scan
-and functional input pins into their first registers) and on unbuffered scan
-ports, and the project's clock report fails on core_clk insertion delay and
+full `signoff run` on the routed design fails on hold in mode shift (core_clk
+to ring_clk paths and scan_in pins), on unbuffered scan ports, on static IR
+drop and on 14 registers that synthesis removed or merged, and the project's clock report fails on core_clk insertion delay and
 skew, both caused by the capture-store SRAM clock pins. Each miss stands in
 `signoff/pending` with its figure.
 
@@ -44,10 +44,11 @@ bench figures from commit eaef1e0 (RTL unchanged since).
 | Window search, locked bound | 17,930 cycles (16-lane value) | 23,624 | bench `workload` | pending, see below |
 | Bench, coverage, mutants | pass, 90%, 85% / 70% | pass; 99.7% / 99.6%; 28 of 30 / 18 of 20 | `signoff` bench, coverage, mutants | met |
 | Gate-level bench, synthesized and final netlist | pass | 16 of 16 | `signoff` gatesim | met |
-| Equivalence, RTL to final netlist | equal | 6 of 6 | `signoff` equiv | met |
+| Equivalence, synthesized to final netlist | equal | 6 of 6 | `signoff` equiv | met |
+| RTL against final netlist, register by register | all match | outputs equal; 14 of 11,907 registers unmatched | `signoff` rtl | open |
 | Setup and hold, mode func, SS/TT/FF | no violation | met at all three | final12, `signoff` slack | met |
 | Setup, mode shift | no violation | met | final12 | met |
-| Hold, mode shift | no violation | -61.7 ps SS, -33.6 ps FF (scan_in to first flop) | final12 | open (ECO written) |
+| Hold, mode shift | no violation | -61.7 ps SS, -33.6 ps FF (core_clk to ring_clk, scan_in) | final12 | open (ECO written) |
 | Port buffers | every port buffered | 19 scan ports not | final12, `signoff` electrical | open (ECO written) |
 | Crossings | all listed and verified | 10 of 10 | `signoff --only crossings` | met |
 | Clock slew at TT | 60 ps | within | `signoff` clocks | met |
@@ -62,7 +63,9 @@ bench figures from commit eaef1e0 (RTL unchanged since).
 | No unknown control output after reset | four-state | pass (RTL and final netlist) | `make xcheck`, `make xcheck-netlist` | met |
 | Global route overflow, router violations | 0 | 0, 0 | final12 | met |
 | LVS, routing trace | clean | pass | `signoff` lvs, routing | met |
-| Static IR drop, DRC | 3% per rail, clean | see `runs/final12.rst` | final12 | see record |
+| DRC | clean | pass | final12, `signoff` drc | met |
+| Power at the workload, TT | reported | 66.3 mW | `signoff` power | figure |
+| Static IR drop | 3% per rail | 4.81% VDD, 5.24% VSS (27 single feed points) | final12, `signoff` ir | open |
 | Cells | about 50,000 | 91,567 at synthesis, 93,252 routed | final12 | over, see below |
 
 LANES is 12. The first synthesis gave 89,363 cells at the planned 16 lanes,
