@@ -167,5 +167,7 @@ the routed database, judged on wires extracted in the same session. In its
 first run it added the 19 buffers, found 441 endpoints short of the 8 ps
 margin (worst -58.2 ps) and inserted 549 hold buffers, after which the worst
 hold slack read +8.0 ps. Its detailed routing was killed by the machine's
-memory limit while the sign-off run was using the rest, so the ECO is not in
-the routed database of this run.
+memory limit while the sign-off run was using the rest. A second run reached
+the same point and was still in the router's first pass, at 33 GB, when this
+record was written. The ECO is therefore not in the routed database of this
+run, and ``make flow-final`` does not yet run it.

@@ -59,6 +59,7 @@ bench figures from commit eaef1e0 (RTL unchanged since).
 | Hold buffers | under 8% of cell area | 2,082 buffers, 152 um2, 1.23% | `make hold-table` | met |
 | SLVT share | 35% of cells | 19.6% | `make cell-report` | met |
 | Utilization, own definition | 54% at floorplan | 55.0% floorplan, 56.1% routed | floorplan check, cell report | met at floorplan |
+| Floorplan and scan rules (keep-out, pins, macros, layers, taps, chains) | pass | pass on the routed database | `make check-floorplan` | met |
 | Scan shift through 16 chains | every chain, exact length | 11,811 flops, pass | `make scan-shift` | met |
 | No unknown control output after reset | four-state | pass (RTL and final netlist) | `make xcheck`, `make xcheck-netlist` | met |
 | Global route overflow, router violations | 0 | 0, 0 | final12 | met |
