@@ -96,8 +96,18 @@ The worst slacks read from its reports are listed below, in ps.
 The run was recorded (``signoff run --record``), which wrote
 ``runs/signoff.csv``. The IR run fed each rail at single points on a 50 um
 pitch (15 for VDD, 12 for VSS), and the worst drop lies between them. The
-feed points now model each bump as a 16 um pad in a staggered array, and
-that run is listed in section 5. The rtl failure is synthesis's own doing:
+feed points now model each bump as a 16 um pad over its strap, in a
+staggered array with a 50 um pitch for each rail. ``signoff run --only ir``
+then passes on the same database.
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed
+         drop/VDD: 2.0511 % (at most 3), 14.4 mV at u_serving_state.u_state_ram.u_macro (216.962, 157.68)
+         drop/VSS: 2.7953 % (at most 3), 19.6 mV at u_serving_state.u_state_ram.u_macro (216.962, 157.296)
+         note: static, with ideal supplies: VDD at the 96 points of power.sources; VSS at the 93 points of power.sources
+
+The rtl failure is synthesis's own doing:
 the peak words carry three constant bits whose core-side registers are
 removed as constant, and nine correlator registers have no partner in the
 netlist. Outputs, gate-level benches and equivalence to the synthesized
