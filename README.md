@@ -21,16 +21,18 @@ The design is **not signed off**. It is routed to GDS with no router
 violation, and functional timing passes setup and hold at SS, TT and FF. The
 full `signoff run` on the routed design fails on hold in mode shift (core_clk
 to ring_clk paths and scan_in pins), on unbuffered scan ports and on 14
-registers that synthesis removed or merged, and the project's clock report fails on core_clk insertion delay and
-skew, both caused by the capture-store SRAM clock pins. Each miss stands in
+registers that synthesis removed or merged. The project's clock report fails
+on core_clk insertion delay and skew, set by the capture-store SRAM clock
+pins at the late end and the energy macros' lead at the early end. Each miss stands in
 `signoff/pending` with its figure.
 
 The RTL is frozen at commit eaef1e0; `rtl/` has not changed since. Later RTL
 changes need a reason from a report, a review or a failing test. The outline
-is fixed at 227.52 x 170.64 um (4:3), die_area_um2 = 38,824, which gives
-54.1% utilization on the specification's definition for the frozen netlist
-at the floorplan (55.0% measured by the floorplan check, 54.4% after
-placement).
+is fixed at 227.52 x 170.64 um (4:3), die_area_um2 = 38,824. It was derived
+for 54% utilization on the specification's definition (54.1%, from the
+placed area of run place12b); for the frozen netlist the floorplan check
+measures 55.0% at the floorplan and 54.4% after placement, within its
+one-point band.
 
 Targets against measured results. The layout figures come from the routed
 database built by the flow of commit 7edc748 (run final12); the sign-off
