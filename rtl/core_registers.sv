@@ -221,14 +221,30 @@ module core_registers (
   end
 
   // The peak list is reported empty when no window was captured, because
-  // the combiner still holds the list of an earlier search then.
+  // the combiner still holds the list of an earlier search then. Bits 30 to
+  // 28 of a peak word are always zero and are not registered.
+  logic [28:0] ring_report_peak_words [4];
+
   always_ff @(posedge clk) begin
     if (report_send && report_idle) begin
       ring_report_status <= {report_status[14], overrun, report_status[12:0]};
-      ring_report_peaks  <= report_status[3:0] == 4'b0000 ? '0 : report_peaks;
       ring_report_stamps <= report_stamps;
       ring_report_cycles <= report_cycles;
+      for (int index = 0; index < 4; index++) begin
+        if (report_status[3:0] == 4'b0000) begin
+          ring_report_peak_words[index] <= '0;
+        end else begin
+          ring_report_peak_words[index] <= {report_peaks[32 * index + 31],
+                                            report_peaks[32 * index +: 28]};
+        end
+      end
     end
+  end
+
+  for (genvar index = 0; index < 4; index++) begin : g_peak_word
+    assign ring_report_peaks[32 * index +: 32] = {ring_report_peak_words[index][28],
+                                                  3'd0,
+                                                  ring_report_peak_words[index][27:0]};
   end
 
   // --------------------------------------------------------------------------

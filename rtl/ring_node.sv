@@ -208,7 +208,7 @@ module ring_node (
   logic        energy_valid;
 
   logic [14:0] mirror_status;
-  logic [31:0] mirror_peak [4];
+  logic [28:0] mirror_peak [4];
   logic [23:0] mirror_stamp [4];
   logic [15:0] mirror_cycles;
 
@@ -251,10 +251,10 @@ module ring_node (
       ADDRESS_ENERGY_DATA_HI: register_value = energy_value[63:32];
       ADDRESS_ENERGY_STATUS:  register_value = {20'd0, energy_value_address, 1'b0, energy_valid};
       ADDRESS_REPORT_STATUS:  register_value = {17'd0, mirror_status};
-      ADDRESS_PEAK0:          register_value = mirror_peak[0];
-      ADDRESS_PEAK1:          register_value = mirror_peak[1];
-      ADDRESS_PEAK2:          register_value = mirror_peak[2];
-      ADDRESS_PEAK3:          register_value = mirror_peak[3];
+      ADDRESS_PEAK0:          register_value = {mirror_peak[0][28], 3'd0, mirror_peak[0][27:0]};
+      ADDRESS_PEAK1:          register_value = {mirror_peak[1][28], 3'd0, mirror_peak[1][27:0]};
+      ADDRESS_PEAK2:          register_value = {mirror_peak[2][28], 3'd0, mirror_peak[2][27:0]};
+      ADDRESS_PEAK3:          register_value = {mirror_peak[3][28], 3'd0, mirror_peak[3][27:0]};
       ADDRESS_STAMP0:         register_value = {8'd0, mirror_stamp[0]};
       ADDRESS_STAMP1:         register_value = {8'd0, mirror_stamp[1]};
       ADDRESS_STAMP2:         register_value = {8'd0, mirror_stamp[2]};
@@ -491,7 +491,8 @@ module ring_node (
       mirror_status <= report_status;
       mirror_cycles <= report_cycles;
       for (int index = 0; index < 4; index++) begin
-        mirror_peak[index]  <= report_peaks[32 * index +: 32];
+        mirror_peak[index]  <= {report_peaks[32 * index + 31],
+                                report_peaks[32 * index +: 28]};
         mirror_stamp[index] <= report_stamps[24 * index +: 24];
       end
     end

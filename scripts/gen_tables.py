@@ -71,10 +71,15 @@ def banner(name, description):
     return [RULE, f"// {name}.sv", f"// {description}", RULE, ""]
 
 
+def sign_vector(bits):
+    value = sum(1 << t for t, bit in enumerate(bits) if bit)
+    return f"256'h{value:064x}"
+
+
 def pss_sign_module():
     negative = pss_signs()
     lines = banner("pss_sign_table",
-                   "PSS sign ROM written by scripts/gen_tables.py, do not hand-edit")
+                   "PSS sign table written by scripts/gen_tables.py, do not hand-edit")
     lines += [
         "module pss_sign_table (",
         "  input  logic [7:0] index,",
@@ -82,21 +87,22 @@ def pss_sign_module():
         "  output logic [2:0] imaginary_negative",
         ");",
         "",
-        "  logic [5:0] entry;",
-        "",
-        "  always_comb begin",
-        "    case (index)",
+        "  // One bit vector per sign, indexed by time. A case table becomes a ROM",
+        "  // in synthesis, which then absorbs the registers behind it and renames",
+        "  // them, so the equivalence check loses their partners.",
     ]
-    for t in range(POINTS):
-        real = "".join("1" if negative[n][0][t] else "0" for n in (2, 1, 0))
-        imaginary = "".join("1" if negative[n][1][t] else "0" for n in (2, 1, 0))
-        lines.append(f"      8'd{t:<3d} : entry = 6'b{imaginary}_{real};")
+    for n in range(3):
+        lines.append(f"  localparam logic [255:0] REAL_NEGATIVE_{n}      = "
+                     f"{sign_vector(negative[n][0])};")
+    for n in range(3):
+        lines.append(f"  localparam logic [255:0] IMAGINARY_NEGATIVE_{n} = "
+                     f"{sign_vector(negative[n][1])};")
+    lines.append("")
+    for n in range(3):
+        lines.append(f"  assign real_negative[{n}]      = REAL_NEGATIVE_{n}[index];")
+    for n in range(3):
+        lines.append(f"  assign imaginary_negative[{n}] = IMAGINARY_NEGATIVE_{n}[index];")
     lines += [
-        "    endcase",
-        "  end",
-        "",
-        "  assign real_negative      = entry[2:0];",
-        "  assign imaginary_negative = entry[5:3];",
         "",
         "endmodule",
     ]

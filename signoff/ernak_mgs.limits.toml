@@ -161,11 +161,20 @@ output_ns = [0.0, 2.0]
 # Throughput and restore latency
 # ------------------------------------------------------------------------------
 
-# One window at 16 lanes: 1.03 x 1,088 x ceil(256 / 16)
+# One window at LANES = 12, set at the first synthesis: 1.03 x 1,088 x ceil(256 / 12)
 [[goal]]
 figure = "bench_window_cycles"
-max    = 17930
+max    = 24654
 
 [[goal]]
 figure = "bench_restore_cycles"
 max    = 140
+
+# ------------------------------------------------------------------------------
+# Outline, fixed at RTL freeze: 227.52 x 170.64 um (4:3)
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+min    = 38823
+max    = 38825
