@@ -212,6 +212,82 @@ foreach entry [lsort -integer -decreasing -index 0 $by_size] {
 # Stitch
 # ------------------------------------------------------------------------------
 
+# Port buffering ran before the chains existed, so each scan port gets its
+# buffer here. A buffer stands just inside the core beside its pin.
+set ::port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
+proc port_buffer_inst { block bterm } {
+  set dbu  [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set box  [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2 * $dbu) }]
+  set y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2 * $dbu) }]
+  set name "[string map {[ _ ] {}} [$bterm getName]]_port_buffer"
+  set buffer [odb::dbInst_create $block $::port_buffer_master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# The net behind a scan input's buffer. A buffer that port buffering left with
+# no load is taken off first.
+proc port_buffer { block bterm } {
+  set net [$bterm getNet]
+  if { $net == "NULL" } {
+    set net [odb::dbNet_create $block [$bterm getName]]
+    $bterm connect $net
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]] } {
+      set output [[$inst findITerm Y] getNet]
+      $iterm disconnect
+      [$inst findITerm Y] disconnect
+      odb::dbInst_destroy $inst
+      if { $output != "NULL" && [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0 } {
+        odb::dbNet_destroy $output
+      }
+    }
+  }
+  if { [llength [$net getITerms]] != 0 } {
+    utl::error FLW 944 "[$bterm getName] already drives logic before stitching."
+  }
+  set buffer [port_buffer_inst $block $bterm]
+  set inside [odb::dbNet_create $block "[string map {[ _ ] {}} [$bterm getName]]_port"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inside
+  return $inside
+}
+
+# A tie-off net, and any buffer chain from it, left with no load
+proc remove_unloaded { net } {
+  while { $net != "NULL" && [llength [$net getBTerms]] == 0 } {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr loads
+      }
+    }
+    set driver [driver_inst $net]
+    if { $loads != 0 || $driver == "NULL" } {
+      return
+    }
+    set cell [[$driver getMaster] getName]
+    if { [string match TIE* $cell] } {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      return
+    }
+    if { ![regexp {^BUF} $cell] } {
+      return
+    }
+    set upstream [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}
+
 set report {}
 set index 0
 foreach chain $chains {
@@ -223,7 +299,7 @@ foreach chain $chains {
     utl::error FLW 943 "Port scan_in\[$index\] or scan_out\[$index\] is missing."
   }
 
-  set previous [$scan_in getNet]
+  set previous [port_buffer $block $scan_in]
   foreach inst $order {
     set si [$inst findITerm SI]
     if { [$si getNet] != "NULL" } {
@@ -233,23 +309,15 @@ foreach chain $chains {
     set previous [net_of $inst QN]
   }
 
-  # The output port leaves its tie-off and takes the last flop's QN.
+  # The output port leaves its tie-off and takes the last flop's QN through a
+  # buffer of its own, since that QN also drives functional logic.
   set old_net [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $previous
-  if { $old_net != "NULL" && [llength [$old_net getBTerms]] == 0 } {
-    set loads 0
-    foreach iterm [$old_net getITerms] {
-      if { [$iterm isInputSignal] } {
-        incr loads
-      }
-    }
-    set tie [driver_inst $old_net]
-    if { $loads == 0 && $tie != "NULL" && [string match TIE* [[$tie getMaster] getName]] } {
-      odb::dbInst_destroy $tie
-      odb::dbNet_destroy $old_net
-    }
-  }
+  set buffer [port_buffer_inst $block $scan_out]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect [odb::dbNet_create $block "[string map {[ _ ] {}} [$scan_out getName]]_port"]
+  $scan_out connect [[$buffer findITerm Y] getNet]
+  remove_unloaded $old_net
 
   lappend report [list $index $clock_name [llength $order] \
     [[lindex $order 0] getName] [[lindex $order end] getName]]
