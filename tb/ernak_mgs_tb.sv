@@ -292,12 +292,18 @@ module ernak_mgs_tb;
     end
   endtask
 
+  // While core_clock_held is set, core_clk and dfe_clk stop before the next
+  // core_clk rising edge. They resume half a period after it clears, in the
+  // same phase relation.
+  bit core_clock_held = 1'b0;
+
   // Inputs are driven at falling edges and every pin is sampled by the
   // probes 0.1 ns before a rising edge, so no check depends on the order in
   // which processes run at an edge.
   initial begin : core_clock_generator
     longint half_index;
     real    half;
+    real    origin;
 
     core_clk   = 1'b0;
     dfe_clk    = 1'b0;
@@ -307,14 +313,20 @@ module ernak_mgs_tb;
     end
     half = half / 2.0;
     half_index = 0;
+    origin = CORE_START_NS;
 
-    // Edge k at CORE_START_NS + k x half: even k rise, dfe_clk on every 18th
+    // Edge k at origin + k x half: even k rise, dfe_clk on every 18th
     forever begin
       if (half_index % 2 == 0) begin
-        wait_until_ns(CORE_START_NS + real'(half_index) * half - PROBE_LEAD_NS);
+        wait_until_ns(origin + real'(half_index) * half - PROBE_LEAD_NS);
+        if (core_clock_held) begin
+          wait (!core_clock_held);
+          origin = $realtime / 1.0ns + half + PROBE_LEAD_NS - real'(half_index) * half;
+          wait_until_ns(origin + real'(half_index) * half - PROBE_LEAD_NS);
+        end
         core_probe = 1'b1;
       end
-      wait_until_ns(CORE_START_NS + real'(half_index) * half);
+      wait_until_ns(origin + real'(half_index) * half);
       core_probe = 1'b0;
       core_clk   = (half_index % 2 == 0);
       if (half_index % 18 == 0) begin
@@ -1384,8 +1396,14 @@ module ernak_mgs_tb;
   // Gap with no windows, its report due at the gap end
   task automatic short_gap(input gap_config_t config_value, input int valid_percent,
                            input int ready_percent, input bit acknowledge, input string what);
-    longint strobe_edge;
     program_config(config_value);
+    gap_as_programmed(config_value, valid_percent, ready_percent, acknowledge, what);
+  endtask
+
+  // The same on the values that the core already holds
+  task automatic gap_as_programmed(input gap_config_t config_value, input int valid_percent,
+                                   input int ready_percent, input bit acknowledge, input string what);
+    longint strobe_edge;
     arm_schedule();
     strobe_edge = core_cycle + 40;
     start_gap(config_value, strobe_edge, 1, valid_percent, ready_percent, 0);
@@ -2673,6 +2691,59 @@ module ernak_mgs_tb;
     value = {reply[13], reply[12], reply[11], reply[10]};
     check(reply[14] == FRAME_ACK && (!value[0] || value[11:2] == 10'h006),
           $sformatf("ENERGY_STATUS %h read straight after a new request", value));
+
+    ring_wait(12);
+    write_busy_refusal();
+  endtask
+
+  // core_clk is held so that the transfer of the first write cannot end.
+  // Every core register written behind it must be refused with BUSY and keep
+  // its value on both sides, while reads and ring registers are answered.
+  task automatic write_busy_refusal();
+    gap_config_t config_value;
+    logic [31:0] value;
+    logic [31:0] kept;
+    logic [31:0] attempt;
+    logic [7:0]  status;
+    logic [7:0]  address;
+
+    config_value = short_config(6, 250);
+    config_value.gap_start = 24'd80;
+    program_config(config_value);
+    read_status(value);
+    check(!value[STATUS_WRITE_BUSY], $sformatf("STATUS %h before the held transfer", value));
+
+    @(negedge core_clk);
+    core_clock_held = 1'b1;
+    config_value.gap_start = 24'd140;
+    ring_access(1'b1, REG_GAP_START, {8'h0, config_value.gap_start}, value, status);
+    check(status == FRAME_ACK, $sformatf("GAP_START write with core_clk held answered %s", status_name(status)));
+    read_status(value);
+    check(value[STATUS_WRITE_BUSY], $sformatf("STATUS %h with a write transfer in flight", value));
+    expect_register(REG_GAP_START, {8'h0, config_value.gap_start}, "ring copy of a write in flight");
+
+    for (int a = REG_COMMAND; a <= REG_ENERGY_ADDR; a++) begin
+      address = 8'(a);
+      if (core_register(address)) begin
+        read_register(address, kept);
+        attempt = (address == REG_COMMAND) ? COMMAND_ARM : ~kept;
+        ring_access(1'b1, address, attempt, value, status);
+        check(status == FRAME_BUSY,
+              $sformatf("write of %h behind a transfer in flight answered %s", address, status_name(status)));
+        expect_register(address, kept, "register after a write refused for WRITE_BUSY");
+      end
+    end
+    ring_access(1'b1, REG_IRQ_CLEAR, 32'h0, value, status);
+    check(status == FRAME_ACK, $sformatf("IRQ_CLEAR behind a transfer in flight answered %s", status_name(status)));
+    read_status(value);
+    check(value[STATUS_WRITE_BUSY], $sformatf("STATUS %h after the refused writes", value));
+
+    // The core must end up with the first write alone
+    core_clock_held = 1'b0;
+    wait_status(STATUS_WRITE_BUSY, 1'b0, 4, "transfer after core_clk resumed");
+    read_status(value);
+    check(!value[STATUS_ARMED], $sformatf("STATUS %h after a refused ARM", value));
+    gap_as_programmed(config_value, 100, 100, 1'b1, "gap after writes refused for WRITE_BUSY");
   endtask
 
   initial begin : main
