@@ -12,7 +12,7 @@ include flow/flow.mk
 
 .PHONY: ci test tables model vectors bench function early xcheck xcheck-selftest \
         signoff signoff-run own-checks own-checks-selftest scan-shift xcheck-netlist \
-        clock-report hold-table cell-report views picture
+        clock-report hold-table shift-risk cell-report views picture survivor-proofs
 
 # ------------------------------------------------------------------------------
 # Generated sources and the reference model
@@ -35,6 +35,10 @@ xcheck:
 
 xcheck-selftest:
 	bash scripts/xcheck_reset.sh --selftest
+
+# SBY proofs that two surviving mutants change no output
+survivor-proofs:
+	bash tests/cases/prove_survivors.sh
 
 # ------------------------------------------------------------------------------
 # Sign-off groups
@@ -76,10 +80,13 @@ clock-report: flow-final
 hold-table: flow-final
 	$(OWN_CHECK) scripts/hold_buffers.tcl
 
+shift-risk: flow-final
+	env CHECK_CHAINS=$(CHAIN_FILE) $(OWN_CHECK) scripts/shift_risk.tcl
+
 cell-report: flow-final
 	$(OWN_CHECK) scripts/cell_report.tcl
 
-own-checks: scan-shift xcheck-netlist clock-report hold-table cell-report
+own-checks: scan-shift xcheck-netlist clock-report hold-table shift-risk cell-report
 	$(MAKE) check-floorplan CHECK_DB=$(FINAL_DB)
 
 own-checks-selftest: flow-final
@@ -87,18 +94,28 @@ own-checks-selftest: flow-final
 	bash scripts/scan_shift.sh --selftest $(FINAL_NETLIST) $(CHAIN_FILE) build/scan_shift_selftest
 	bash scripts/xcheck_netlist.sh --selftest $(FINAL_NETLIST) build/xcheck_netlist_selftest
 
-# Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC
-VIEWS := build/views
+# Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC,
+# each read back once. VIEW_SOURCE may name the results folder of an earlier
+# run, which is then taken as it is, without running the flow.
+VIEW_SOURCE ?= $(FLOW_RESULTS)
+VIEWS       ?= build/views
+VIEW_FLOW   := $(if $(filter $(abspath $(FLOW_RESULTS)),$(abspath $(VIEW_SOURCE))),flow-final)
+VIEW_ENV    := CHECK_DB=$(VIEW_SOURCE)/6_final.odb CHECK_SPEF=$(VIEW_SOURCE)/6_final.spef VIEW_DIR=$(VIEWS)
+VIEW_TOOL   := openroad -no_init -no_splash -threads 2 -exit
 
-views: flow-final
+views: $(VIEW_FLOW)
 	mkdir -p $(VIEWS)
-	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_NETLIST) $(FINAL_SPEF) $(VIEWS)/
-	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
-	env CHECK_DB=$(FINAL_DB) VIEW_DIR=$(VIEWS) openroad -no_init -no_splash -exit flow/abstract.tcl
-	for corner in SS TT FF; do \
-	  env CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF) CHECK_CORNER=$$corner VIEW_DIR=$(VIEWS) \
-	    openroad -no_init -no_splash -threads 2 -exit flow/views.tcl || exit 1; \
+	cp $(VIEW_SOURCE)/6_final.gds $(VIEWS)/ernak_mgs.gds
+	cp $(VIEW_SOURCE)/6_final.v $(VIEWS)/ernak_mgs.v
+	cp $(VIEW_SOURCE)/6_final.spef $(VIEWS)/ernak_mgs.spef
+	env $(VIEW_ENV) $(VIEW_TOOL) flow/abstract.tcl
+	for mode in func shift; do \
+	  env $(VIEW_ENV) VIEW_KIND=sdc VIEW_MODE=$$mode $(VIEW_TOOL) flow/views.tcl || exit 1; \
 	done
+	for corner in SS TT FF; do \
+	  env $(VIEW_ENV) VIEW_KIND=liberty CHECK_CORNER=$$corner $(VIEW_TOOL) flow/views.tcl || exit 1; \
+	done
+	bash scripts/read_views.sh $(VIEWS)
 
 # Layout picture of the routed block for the README
 picture: flow-final
