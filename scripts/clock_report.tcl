@@ -1,6 +1,6 @@
 # ==============================================================================
 # clock_report.tcl
-# Clock insertion delay, skew and SRAM clock lead
+# Clock insertion delay, skew, SRAM lead and tree slew
 # ==============================================================================
 
 # Run in openroad from the project root. Without CHECK_CORNER the script
@@ -90,52 +90,6 @@ proc fail { message } {
   global failures check_mode check_corner
   puts "CLOCK FAIL $check_mode $check_corner: $message"
   incr failures
-}
-
-# The active edge of a register clock pin, from its clock-to-output arc;
-# cached by library cell.
-proc active_edge { pin } {
-  global active_edges
-  set cell_name [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
-  if { [info exists active_edges($cell_name)] } {
-    return $active_edges($cell_name)
-  }
-  set active ""
-  set edges [[lindex [$pin vertices] 0] out_edge_iterator]
-  while { [$edges has_next] } {
-    set edge [$edges next]
-    if { [$edge role] in {"Reg Clk to Q" "Latch En to Q"} } {
-      set active [[lindex [$edge timing_arcs] 0] from_edge_name]
-    }
-  }
-  $edges finish
-  set active_edges($cell_name) $active
-  return $active
-}
-
-# {clock ps}: the latency of the pin's active edge, late (max) or early
-# (min), counted from the clock edge at the source.
-proc latencies { pin edge side } {
-  set found [dict create]
-  set paths [[lindex [$pin vertices] 0] path_iterator $edge $side]
-  while { [$paths has_next] } {
-    set path [$paths next]
-    if { ![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop} [$path tag] -> clock mark] } {
-      continue
-    }
-    set source_edge [expr { $mark eq "^" ? "rise" : "fall" }]
-    set time [expr { 1e12 * ([$path arrival] - [[sta::find_clock $clock] time $source_edge]) }]
-    if { ![dict exists $found $clock] || ($side eq "max" && $time > [dict get $found $clock])
-         || ($side eq "min" && $time < [dict get $found $clock]) } {
-      dict set found $clock $time
-    }
-  }
-  $paths finish
-  return $found
-}
-
-proc mean { values } {
-  return [expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }]
 }
 
 set trees [clock_trees $tree_ports]
@@ -277,44 +231,109 @@ if { [llength $leads] + $failures == 0 } {
 # Clock-tree slew
 # ------------------------------------------------------------------------------
 
-set slew_rows {}
+# Kind of a tree pin, by the cell that carries it
+proc pin_kind { pin_name sink_kind } {
+  if { [dict exists $sink_kind $pin_name] } {
+    return [dict get $sink_kind $pin_name]
+  }
+  set pin [sta::find_pin $pin_name]
+  if { [$pin is_top_level_port] } {
+    return port
+  }
+  set lib_cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+  if { [$lib_cell is_buffer] } {
+    return buffer
+  }
+  if { [$lib_cell is_inverter] } {
+    return inverter
+  }
+  if { [string match ICG* [get_property $lib_cell name]] } {
+    return "clock gate"
+  }
+  return "mux or other"
+}
+
+set sink_kind [dict create]
+dict for {port tree} $trees {
+  foreach sink [dict get $tree sinks] {
+    set master [get_property [get_lib_cells -of_objects [get_cells -of_objects [sta::find_pin $sink]]] name]
+    dict set sink_kind $sink [expr { [string match fakeram* $master] ? "SRAM clock" : "register clock" }]
+  }
+}
+
+set slew_kinds {port buffer inverter "clock gate" "mux or other" "register clock" "SRAM clock"}
+set slew_rows  {}
+set slew_worst {}
+set slew_over  {}
 if { [dict size $::clock_slew_limits] == 0 } {
   set slew_note "No clock-path slew limit (set_max_transition -clock_path) is set in $sdc_file,\
     so clock-tree slew is not judged."
   puts "CLOCK NOTE $check_mode $check_corner: $slew_note"
 } else {
-  set slew_note "Clock-path slew limits from $sdc_file, read at every pin of each tree."
+  set slew_note "Slew at every clock-tree pin, the larger of rise and fall, against the clock-path\
+    limit of $sdc_file, ps"
   dict for {port tree} $trees {
     set clock [expr { $check_mode eq "shift" ? "scan_clk" : $port }]
-    if { ![dict exists $::clock_slew_limits $clock] } {
-      lappend slew_rows [list $port $clock [llength [dict get $tree tree]] "" "" "" report]
-      continue
+    set limit ""
+    if { [dict exists $::clock_slew_limits $clock] } {
+      set limit [expr { 1e12 * [dict get $::clock_slew_limits $clock] }]
     }
-    set limit [expr { 1e12 * [dict get $::clock_slew_limits $clock] }]
-    set worst 0.0
-    set worst_pin ""
-    set over 0
+
+    set readings {}
+    set stats [dict create]
+    foreach kind $slew_kinds {
+      dict set stats $kind [dict create pins 0 worst "" over 0]
+    }
     foreach pin_name [dict get $tree tree] {
       set slew [sta::pin_property [sta::find_pin $pin_name] slew_max]
       if { $slew eq "" } {
         fail "no slew at clock-tree pin $pin_name"
         continue
       }
-      if { $slew > $worst } {
-        set worst $slew
-        set worst_pin $pin_name
-      }
-      if { $slew > $limit } {
-        incr over
+      set kind [pin_kind $pin_name $sink_kind]
+      lappend readings [list $slew $pin_name $kind]
+      dict with stats $kind {
+        incr pins
+        if { $worst eq "" || $slew > $worst } {
+          set worst $slew
+        }
+        if { $limit ne "" && $slew > $limit } {
+          incr over
+          lappend slew_over [list $port $slew $pin_name]
+        }
       }
     }
-    set verdict pass
-    if { $over } {
+    set readings [lsort -real -decreasing -index 0 $readings]
+    if { [llength $readings] == 0 } {
+      fail "no slew read on the $port tree"
+      continue
+    }
+
+    set total_over 0
+    dict for {kind values} $stats {
+      if { [dict get $values pins] == 0 } {
+        continue
+      }
+      incr total_over [dict get $values over]
+      lappend slew_rows [list $port $clock $kind [dict get $values pins] [dict get $values worst] \
+        [dict get $values over] $limit ""]
+    }
+    lassign [lindex $readings 0] worst worst_pin
+    set verdict [expr { $limit eq "" ? "report" : "pass" }]
+    if { $total_over } {
       fail [format "%d pins of the %s tree over the %s clock slew limit of %.0f ps, worst %.1f ps at %s" \
-        $over $port $clock $limit $worst $worst_pin]
+        $total_over $port $clock $limit $worst $worst_pin]
       set verdict fail
     }
-    lappend slew_rows [list $port $clock [llength [dict get $tree tree]] $limit $worst $worst_pin $verdict]
+    lappend slew_rows [list $port $clock all [llength $readings] $worst $total_over $limit $verdict]
+    foreach reading [lrange $readings 0 4] {
+      lassign $reading slew pin_name kind
+      set cell port
+      if { $kind ne "port" } {
+        set cell [get_property [get_lib_cells -of_objects [get_cells -of_objects [sta::find_pin $pin_name]]] name]
+      }
+      lappend slew_worst [format "%-10s %8.1f  %s (%s, %s)" $port $slew $pin_name $kind $cell]
+    }
   }
 }
 
@@ -348,10 +367,18 @@ lappend lines [format "Lead target: about %.0f ps at SS, at least %.0f ps at FF 
   $lead_target_ss $lead_minimum_ff]
 lappend lines ""
 lappend lines $slew_note
+if { [llength $slew_rows] } {
+  lappend lines [format "%-10s %-9s %-15s %7s %8s %6s %6s  %s" tree clock kind pins worst over limit verdict]
+}
 foreach row $slew_rows {
-  lassign $row port clock pins limit worst worst_pin verdict
-  lappend lines [format "%-10s %-9s %7d pins, limit %s ps, worst %s ps %s  %s" $port $clock $pins \
-    [column $limit %.0f] [column $worst] $worst_pin $verdict]
+  lassign $row port clock kind pins worst over limit verdict
+  lappend lines [format "%-10s %-9s %-15s %7d %8.1f %6d %6s  %s" $port $clock $kind $pins $worst $over \
+    [column $limit %.0f] $verdict]
+}
+if { [llength $slew_worst] } {
+  lappend lines ""
+  lappend lines "Worst clock-tree pins by slew, ps"
+  lappend lines {*}$slew_worst
 }
 if { [llength $unclocked] } {
   lappend lines "[llength $unclocked] clock pins without a propagated clock"
@@ -359,6 +386,14 @@ if { [llength $unclocked] } {
 
 set channel [open $report_dir/clock/${check_mode}_$check_corner.txt w]
 puts $channel [join $lines "\n"]
+close $channel
+
+# Every pin over the limit, for the tree stage
+set channel [open $report_dir/clock/${check_mode}_${check_corner}_slew.txt w]
+puts $channel [format "%-10s %8s  %s" tree "slew ps" pin]
+foreach entry [lsort -real -decreasing -index 1 $slew_over] {
+  puts $channel [format "%-10s %8.1f  %s" {*}$entry]
+}
 close $channel
 
 if { $failures } {

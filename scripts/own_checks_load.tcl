@@ -3,12 +3,12 @@
 # One corner and mode of a database for STA
 # ==============================================================================
 
-# Sourced by the clock and hold-buffer reports from the project root.
-# CHECK_CORNER is SS, TT or FF, CHECK_MODE is func or shift, CHECK_DB names
-# the database and CHECK_SPEF, when set, its extracted parasitics. The SDC
-# comes from CHECK_SDC_DIR (default constraints). Only one corner is loaded
-# in a session, because OpenROAD mixes the delays of libraries loaded for
-# several corners.
+# Sourced by the clock, hold-buffer and shift-risk reports from the project
+# root. CHECK_CORNER is SS, TT or FF, CHECK_MODE is func or shift, CHECK_DB
+# names the database and CHECK_SPEF, when set, its extracted parasitics. The
+# SDC comes from CHECK_SDC_DIR (default constraints). Only one corner is
+# loaded in a session, because OpenROAD mixes the delays of libraries loaded
+# for several corners.
 
 source [file join [file dirname [info script]] own_checks_common.tcl]
 
@@ -131,10 +131,10 @@ sta::worst_slack_cmd min
 # ------------------------------------------------------------------------------
 
 # Walks forward from each clock port through buffers, inverters and clock
-# gates. Returns {port {sinks PINS tree PINS}}, the register and macro clock
-# pins reached and every pin on the tree's nets, as STA pin names. In mode
-# shift one clock drives all three ports, so this is how the trees are told
-# apart.
+# gates. Returns {port {sinks PINS tree PINS cells CELLS}}: the register and
+# macro clock pins reached, every pin on the tree's nets, and the cells walked
+# through, as STA names. In mode shift one clock drives all three ports, so
+# this is how the trees are told apart.
 proc clock_trees { ports } {
   set register_cells [dict create]
   foreach cell [all_registers -cells] {
@@ -152,6 +152,7 @@ proc clock_trees { ports } {
       own_abort $::own_tag "clock port $port is missing or has no net"
     }
     set sinks {}
+    set cells {}
     set tree [list $port]
     set visited [dict create]
     set pending [get_nets -quiet [[$bterm getNet] getName]]
@@ -182,6 +183,7 @@ proc clock_trees { ports } {
           }
           continue
         }
+        lappend cells [get_full_name $cell]
         foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
           foreach next [get_nets -quiet -of_objects $output] {
             if { $next ne "NULL" } {
@@ -191,9 +193,59 @@ proc clock_trees { ports } {
         }
       }
     }
-    dict set found $port [dict create sinks $sinks tree [lsort -unique $tree]]
+    dict set found $port [dict create sinks $sinks tree [lsort -unique $tree] cells [lsort -unique $cells]]
   }
   return $found
+}
+
+# ------------------------------------------------------------------------------
+# Clock arrivals
+# ------------------------------------------------------------------------------
+
+# The active edge of a register clock pin, from its clock-to-output arc;
+# cached by library cell.
+proc active_edge { pin } {
+  global active_edges
+  set cell_name [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
+  if { [info exists active_edges($cell_name)] } {
+    return $active_edges($cell_name)
+  }
+  set active ""
+  set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+  while { [$edges has_next] } {
+    set edge [$edges next]
+    if { [$edge role] in {"Reg Clk to Q" "Latch En to Q"} } {
+      set active [[lindex [$edge timing_arcs] 0] from_edge_name]
+    }
+  }
+  $edges finish
+  set active_edges($cell_name) $active
+  return $active
+}
+
+# {clock ps}: the latency of the pin's active edge, late (max) or early
+# (min), counted from the clock edge at the source.
+proc latencies { pin edge side } {
+  set found [dict create]
+  set paths [[lindex [$pin vertices] 0] path_iterator $edge $side]
+  while { [$paths has_next] } {
+    set path [$paths next]
+    if { ![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop} [$path tag] -> clock mark] } {
+      continue
+    }
+    set source_edge [expr { $mark eq "^" ? "rise" : "fall" }]
+    set time [expr { 1e12 * ([$path arrival] - [[sta::find_clock $clock] time $source_edge]) }]
+    if { ![dict exists $found $clock] || ($side eq "max" && $time > [dict get $found $clock])
+         || ($side eq "min" && $time < [dict get $found $clock]) } {
+      dict set found $clock $time
+    }
+  }
+  $paths finish
+  return $found
+}
+
+proc mean { values } {
+  return [expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }]
 }
 
 puts "Loaded $check_db, corner $check_corner, mode $check_mode, parasitics $parasitics_source"
