@@ -7,20 +7,64 @@
 Ernak-MGS integration notes
 ==============================
 
-1 Placement in the modem
-========================
+1 Block
+=======
 
-Ernak-MGS is one flat hard block. Its core_clk pin sits on the south edge,
-just east of a 24 x 24 um keep-out at the southwest corner that is left for
-the baseband PLL. Nothing of the block lies below M6 in that square, so the
-PLL and its routing can use M1 to M5 there. The DFE stream enters on the west
-edge, the serving-state port leaves on the east edge, and the register ring,
-the interrupt and the frame strobe are on the north edge.
+Ernak-MGS is one flat hard block of 227.52 x 170.64 um in ASAP7, with its core
+inset 2.16 um from each die edge. Its core_clk pin sits on the south edge,
+just east of a keep-out at the southwest corner that is left for the baseband
+PLL. The DFE stream enters on the west edge, the serving-state port leaves on
+the east edge, and the register ring, the interrupt and the frame strobe are
+on the north edge. The scan port is on the south edge.
 
-Signals are routed on M1 to M7. M8 and M9 carry power only, and the grid is
-fed from the top level at M9 points on a 50 um pitch for each rail.
+The figures below come from run final12, the first routed design, and its
+full sign-off run (*Run final12: first routed design, signoff*). That run is
+not signed off, so the figures will be taken again from the run that is.
 
-2 Clocks
+2 Pins
+======
+
+The signal pins are placed as listed below, read from the LEF abstract of run
+final12. Positions are pin centres along the edge, in um from the die origin
+at the southwest corner. Each pin is 24 nm wide and reaches 84 nm into the
+block (core_clk 400 nm).
+
+.. table:: Signal pins
+
+   =====  =====  ==========================  =====================
+   Edge   Layer  Pins                        Position (um)
+   =====  =====  ==========================  =====================
+   West   M4     ``dfe_data[63:0]``          y 113.20 to 144.20
+   West   M4     ``dfe_valid``               y 116.65
+   West   M4     ``dfe_rst_n``               y 121.26
+   West   M4     ``dfe_clk``                 y 144.30
+   East   M4     ``state_out_data[63:0]``    y 133.26 to 144.40
+   East   M4     ``state_out_valid``         y 133.36
+   East   M4     ``state_out_ready``         y 133.45
+   East   M4     ``state_in_data[63:0]``     y 136.43 to 145.84
+   East   M4     ``state_in_valid``          y 136.91
+   East   M4     ``state_in_ready``          y 139.12
+   North  M5     ``ring_in_valid``           x 58.86
+   North  M5     ``ring_out_data[7:0]``      x 59.82 to 67.98
+   North  M5     ``ring_rst_n``              x 60.20
+   North  M5     ``ring_out_valid``          x 62.60
+   North  M5     ``results_irq``             x 76.14
+   North  M5     ``ring_in_data[7:0]``       x 78.35 to 80.56
+   North  M5     ``ring_clk``                x 102.06
+   North  M5     ``frame_strobe``            x 102.16
+   South  M5     ``core_clk``                x 28.14
+   South  M5     ``scan_en``                 x 29.20
+   South  M5     ``core_rst_n``              x 39.08
+   South  M5     ``scan_out[15:0]``          x 127.12 to 128.56
+   South  M5     ``scan_in[15:0]``           x 128.65 to 130.09
+   =====  =====  ==========================  =====================
+
+VDD and VSS are pins on the M9 straps of the power mesh, which run from y =
+2.151 to 168.489 um. Each rail has nine straps of 1.6 um at a 25.2 um pitch,
+centred at x = 7.36 + 25.2k um for VDD and x = 4.16 + 25.2k um for VSS (k = 0
+to 8).
+
+3 Clocks
 ========
 
 The clocks must be supplied as below.
@@ -30,7 +74,7 @@ The clocks must be supplied as below.
    ===========  ==========================================================
    Clock        Requirement
    ===========  ==========================================================
-   core_clk     1105.92 MHz from the modem PLL
+   core_clk     1105.92 MHz (904.2 ps) from the modem PLL
    dfe_clk      122.88 MHz from the same PLL, rising edges aligned with
                 every ninth core_clk rising edge at the block pins
    ring_clk     250 MHz, any phase
@@ -40,15 +84,111 @@ The dfe_clk to core_clk crossing is timed as synchronous, so the phase
 relation at the pins is part of the block's timing. In scan shift the tester
 clock drives all three clock pins together.
 
-3 Resets
+The latency from each clock pin to the register clock pins is given below,
+in ps, from the routed database and SPEF of run final12 with one corner
+loaded in each openroad session. A register's latency is taken midway between
+its early and late arrival under the 5% OCV derates of the SDC. The clock pin
+is driven by an ideal edge, so the delay of the chip's own clock driver comes
+on top.
+
+.. table:: Clock latency at the registers, run final12
+
+   ========  =========  ======  =====  =====  =====
+   Clock     Registers  Corner  Min    Mean   Max
+   ========  =========  ======  =====  =====  =====
+   core_clk  8,430      SS      194.4  230.3  310.0
+   core_clk  8,430      TT      158.4  183.7  231.0
+   core_clk  8,430      FF      139.6  159.3  189.9
+   dfe_clk   2,567      SS      266.5  271.5  279.5
+   dfe_clk   2,567      TT      202.3  206.8  213.6
+   dfe_clk   2,567      FF      167.3  171.4  177.4
+   ring_clk  814        SS      265.7  286.9  295.5
+   ring_clk  814        TT      202.5  217.8  225.3
+   ring_clk  814        FF      168.4  180.2  187.3
+   ========  =========  ======  =====  =====  =====
+
+The twelve SRAM clock pins on core_clk lie between 193.1 and 336.8 ps at SS,
+157.7 and 251.8 ps at TT and 138.6 and 207.1 ps at FF. The core_clk tree of
+run final12 misses the block's own skew and insertion targets, an open item,
+so its spread is wider than that of the other two trees. The Liberty views
+carry each tree as the early minimum and late maximum over all its sinks,
+SRAM pins included, as listed below in ps.
+
+.. table:: Clock tree paths in the Liberty views, rising edge
+
+   ========  =============  =============  =============
+   Clock     SS min / max   TT min / max   FF min / max
+   ========  =============  =============  =============
+   core_clk  190.2 / 343.5  155.0 / 256.8  136.5 / 211.0
+   dfe_clk   261.1 / 285.0  198.6 / 217.4  164.5 / 180.4
+   ring_clk  260.7 / 300.9  199.0 / 229.0  165.7 / 190.2
+   ========  =============  =============  =============
+
+4 Resets
 ========
 
 The three resets are active low and may be asserted and released
-asynchronously, in any order. Each must be held low for its minimum length
-(*Ernak-MGS interface*, section 3.2). A reset of one domain alone leaves the
-others running, with the effects given in section 3.3 of that document.
+asynchronously, in any order, with the clocks running. Each must be held low
+for at least the length below (*Ernak-MGS specification*, section 4.3). A
+reset of one domain alone leaves the others running, with the effects given in
+*Ernak-MGS interface*, section 3.3.
 
-4 Host software
+.. table:: Minimum reset lengths
+
+   ============  ==========  ====================  ===================
+   Reset         Domain      Minimum low time      At the clock rates
+   ============  ==========  ====================  ===================
+   dfe_rst_n     dfe_clk     5 dfe_clk cycles      40.7 ns
+   core_rst_n    core_clk    40 core_clk cycles    36.2 ns
+   ring_rst_n    ring_clk    5 ring_clk cycles     20.0 ns
+   ============  ==========  ====================  ===================
+
+After the last reset ends, the block takes a ring access once 8 ring_clk and
+8 core_clk cycles have passed, whichever ends later (*Ernak-MGS interface*,
+section 3.4).
+
+5 Port budgets
+==============
+
+A budget is an external delay counted from the clock edge as it reaches the
+block's registers, at the mean latency of section 3, and not from the clock
+pin. The hand-off SDC names a register near that mean as the reference of
+each budget (section 11). An input must arrive no later than its maximum
+after that edge and must not change before its minimum. For an output, the
+maximum is what the chip may spend from the pin to its capturing register,
+setup included, and a minimum of 0 means the chip's capture may need no hold
+time beyond that edge.
+
+The budgets of mode ``func`` are listed below.
+
+.. table:: Port budgets, mode func
+
+   ========  ===  ========  ========  ===============================================
+   Clock     Dir  Max (ps)  Min (ps)  Ports
+   ========  ===  ========  ========  ===============================================
+   dfe_clk   in   3,700     0         ``dfe_data[63:0]``, ``dfe_valid``
+   core_clk  in   360       0         ``state_in_data[63:0]``, ``state_in_valid``,
+                                      ``state_out_ready``
+   core_clk  in   400       0         ``frame_strobe``
+   core_clk  out  360       0         ``state_out_data[63:0]``, ``state_out_valid``,
+                                      ``state_in_ready``
+   ring_clk  in   2,000     0         ``ring_in_data[7:0]``, ``ring_in_valid``
+   ring_clk  out  2,000     0         ``ring_out_data[7:0]``, ``ring_out_valid``,
+                                      ``results_irq``
+   ========  ===  ========  ========  ===============================================
+
+In mode ``shift`` one tester clock, scan_clk, runs at 100 MHz on all three
+clock pins. Every other pin, functional and scan alike, then has a maximum of
+2,000 ps and a minimum of 0 against it.
+
+The resets are asynchronous. Each is bounded only by a maximum delay from the
+pin to its synchronizer, clock latency ignored and with no hold check, of
+904.2 ps in mode ``func`` and 2,000 ps in mode ``shift``. ``scan_en`` must be
+held low in mode ``func``, and ``scan_in`` and ``scan_out`` are static there.
+Both SDCs assume a BUFx4_ASAP7_75t_R driving every input and 4 fF on every
+output.
+
+6 Host software
 ===============
 
 Every ring access returns a status byte. The host must check it, repeat an
@@ -68,29 +208,183 @@ A typical gap is programmed as follows:
 The gap must last at least the last window's start plus 147,616 core_clk
 cycles, or that window is reported as MISSED.
 
-5 Hand-off views
-================
+7 Scan
+======
 
-``make views`` writes the hand-off views of the routed block into
-``build/views``, as listed below.
+Every flop is in one of 16 chains, and chain n runs from ``scan_in[n]`` to
+``scan_out[n]``. Each chain stays within one clock domain, so no lockup latch
+is used. The flops are SDFH cells, whose only output is QN, so a chain of odd
+length returns its data inverted. ``scan_en`` high shifts the chains and
+opens every clock gate. The chains of run final12 are listed below.
+
+.. table:: Scan chains, run final12
+
+   =====  ============================  ========  =====
+   Chain  Ports                         Domain    Flops
+   =====  ============================  ========  =====
+   0      scan_in[0], scan_out[0]       core_clk  766
+   1      scan_in[1], scan_out[1]       core_clk  766
+   2      scan_in[2], scan_out[2]       core_clk  767
+   3      scan_in[3], scan_out[3]       core_clk  766
+   4      scan_in[4], scan_out[4]       core_clk  766
+   5      scan_in[5], scan_out[5]       core_clk  767
+   6      scan_in[6], scan_out[6]       core_clk  766
+   7      scan_in[7], scan_out[7]       core_clk  766
+   8      scan_in[8], scan_out[8]       core_clk  767
+   9      scan_in[9], scan_out[9]       core_clk  766
+   10     scan_in[10], scan_out[10]     core_clk  767
+   11     scan_in[11], scan_out[11]     dfe_clk   641
+   12     scan_in[12], scan_out[12]     dfe_clk   642
+   13     scan_in[13], scan_out[13]     dfe_clk   642
+   14     scan_in[14], scan_out[14]     dfe_clk   642
+   15     scan_in[15], scan_out[15]     ring_clk  814
+   =====  ============================  ========  =====
+
+The chains hold 11,811 flops, and a full load takes 814 shift cycles.
+
+8 Keep-out and layers
+=====================
+
+The PLL keep-out is a 24 x 24 um square at the core's southwest corner that
+reaches out to the die corner, so the block holds no shape below M6 from
+(0, 0) to (26.16, 26.16) um. The PLL and its wires may use M1 to M5 there.
+Signals of the block use M1 to M7, with routing from M2 up, and M8 and M9
+carry only the power mesh. The LEF abstract obstructs every layer
+over the whole outline, except M1 to M5 and the implant layers inside the
+keep-out, so the chip routes nothing else over the block.
+
+9 Power and IR drop
+===================
+
+The power of the testbench's sustained workload (642.9 us of simulated time),
+from the full sign-off run of final12 at TT, is split as below.
+
+.. table:: Power at the workload, run final12
+
+   ===================  ==========
+   Part                 Power (mW)
+   ===================  ==========
+   SRAM macros          49.3
+   Clock network        8.0
+   Sequential cells     6.6
+   Combinational cells  2.4
+   Total                66.3
+   ===================  ==========
+
+The macro figure holds the IR allowance of 3 mW for each of the eleven
+fakeram_256x64 and 2 mW for the fakeram7_128x64 (35 mW in all), which sign-off
+adds to their typical Liberty power.
+
+The grid is fed from supply bumps over the block. Its static drop was taken at
+that power with each rail held at 0.70 V at the bump positions below, as the
+project's bump script (``scripts/bump_sources.py``) writes them into the
+sign-off configuration. The chip must therefore place a bump at each of these
+positions, each a 16 um pad over the M9 strap of its rail that feeds the strap
+at its centre and 6 um above and below it, and hold the rail there. Bumps
+stand in seven rows 25 um apart, VDD and VSS alternating along each row and
+from row to row, which gives each rail a 50 um pitch. The bump centres are
+listed below in die coordinates.
+
+.. table:: Supply bumps
+
+   ================================  ===================================  ===================================
+   Rows, y (um)                      VDD bumps, x (um)                    VSS bumps, x (um)
+   ================================  ===================================  ===================================
+   10.32, 60.32, 110.32, 160.32      7.36, 57.76, 108.16, 158.56, 208.96  29.36, 79.76, 130.16, 180.56
+   35.32, 85.32, 135.32              32.56, 82.96, 133.36, 183.76         4.16, 54.56, 104.96, 155.36, 205.76
+   ================================  ===================================  ===================================
+
+That is 32 VDD and 31 VSS bumps. With them, the block's own drop is 2.05% on
+VDD (14.4 mV) and 2.80% on VSS (19.6 mV), against its limit of 3% per rail.
+The drops of the levels add, so the chip's share of each rail's budget must
+leave room for these figures.
+
+10 Hold buffers
+===============
+
+This section takes the table of hold-buffer area by clock pair, mode and
+corner from the final run.
+
+11 Hand-off views
+=================
+
+``make views`` writes the hand-off views of the routed block and then reads
+each one back in a fresh session. VIEW_SOURCE names the results folder that
+they are taken from and VIEWS the folder that they are written to. By default
+they come from the flow's own results, after the flow has run to GDS, and go
+to ``build/views``. Another folder is taken as it is, without running the
+flow:
+
+.. code-block:: text
+
+   make views VIEW_SOURCE=path/to/results VIEWS=build/views_final12
+
+The views are listed below.
 
 .. table:: Hand-off views
 
-   ======================  ==================================================
-   File                    Contents
-   ======================  ==================================================
-   6_final.gds             layout, with the kit's cells and the SRAM macros
-   ernak_mgs.lef           abstract of the block, pins on M4 (east and west)
-                           and M5 (north and south) at the die edges
-   ernak_mgs_SS.lib,       timing model of mode ``func`` for each corner,
-   ernak_mgs_TT.lib,       written from the extracted parasitics, one corner
-   ernak_mgs_FF.lib        a session
-   6_final.v               routed netlist, scan inserted
-   6_final.spef            extracted parasitics
-   func.sdc, shift.sdc     constraints of both modes
-   ======================  ==================================================
+   ============================  ===================================  ==================================
+   File                          Contents                             Written by
+   ============================  ===================================  ==================================
+   ernak_mgs.gds                 layout with the kit's cells          copy of the flow's GDS
+   ernak_mgs.lef                 abstract, pins and obstructions      ``write_abstract_lef``, with the
+                                                                      keep-out opened below M6
+   ernak_mgs_CORNER.lib          timing model of mode ``func``        ``write_timing_model``, one
+                                                                      openroad session a corner
+   ernak_mgs_CORNER_latency.txt  register clock latency of section 3  the same session
+   ernak_mgs.v                   routed netlist, scan inserted        copy of the flow's netlist
+   ernak_mgs.spef                extracted parasitics                 copy of the flow's SPEF
+   ernak_mgs_MODE.sdc            constraints of one mode              ``write_sdc`` after reading the
+                                                                      mode's SDC
+   ============================  ===================================  ==================================
 
-The timing models see the clock pins with an ideal edge, so the integrator's
-own clock driver is not counted into the arcs. The models describe mode
-``func`` only. In mode ``shift`` the block is timed with ``shift.sdc`` against
-one tester clock on all three clock pins.
+CORNER is SS, TT or FF, and MODE is func or shift.
+
+The SRAM cells are empty in the GDS, because the kit's fakerams have no
+layout, so the chip's merge must supply them. The flow extracts one SPEF, as
+the kit has one set of extraction rules, and it serves all three corners.
+
+The project's mode SDCs place each budget at the register nearest the mean
+clock arrival through a procedure of the sign-off tool, which an integrator does
+not have. The hand-off copies are therefore written by ``write_sdc`` in an
+openroad session that holds the routed database, its SPEF and all three
+corners, after the mode's SDC has been read. Each budget then names its
+reference register as ``-reference_pin``, and the file needs nothing outside
+itself. Times are in ps and capacitances in fF. The reference registers of run
+final12 are listed below.
+
+.. table:: Reference registers, run final12
+
+   =====  ========  =================================================================================
+   Mode   Clock     Clock pin
+   =====  ========  =================================================================================
+   func   core_clk  ``u_correlator.g_group[0].u_group.g_lane[2].u_lane.shadow[5][30]$_DFF_P_/CLK``
+   func   dfe_clk   ``u_dfe_frontend.g_channel[0].u_halfband.pair_sum[11]$_DFF_P_/CLK``
+   func   ring_clk  ``u_ring_node.mirror_peak[1][25]$_SDFFCE_PN0P_/CLK``
+   shift  scan_clk  ``u_correlator.g_group[2].u_group.g_lane[1].u_lane.shadow[1][24]$_DFF_P_/CLK``
+   =====  ========  =================================================================================
+
+The timing models are written from the functional hand-off SDC with its
+driving cells left out, so the clock pins see an ideal edge and the chip's
+own driver is not counted into every arc. ``scan_en`` is held low there and
+has no arc. In mode ``shift`` the block is timed with its netlist, SPEF and
+``ernak_mgs_shift.sdc``.
+
+The read-back fails on any mismatch and keeps its records and logs in the
+``read`` folder beside the views. It compares the LEF with the GDS (outline,
+pin names and layers, each GDS pin label on its pin shape and inside the LEF
+pin, nothing below M6 in the keep-out), lists every port with timing arcs in
+each Liberty view and holds each data port to its own clock, links the
+netlist with the kit's LEF in openroad and compares its ports with the LEF,
+reads each SDC on the netlist and the SPEF with the functional one. On the
+views of run final12 every check passed, for example:
+
+.. code-block:: text
+
+   READ PASS outline GDS 227.520 x 170.640 um, LEF 227.520 x 170.640 um
+   READ PASS 258 pin names and layers alike in LEF and GDS
+   READ pins by layer M4 199, M5 57, M9 2
+   READ PASS PLL keep-out (0 to 26.16 um) empty below M6: 0 GDS shapes or cells, 0 LEF obstructions
+   READ PASS SS 255 of 256 ports with timing arcs, every data port to its own clock, clock ports with tree paths
+   READ PASS func session: netlist linked with the kit's LEF, 256 ports as in the LEF
+   READ PASS netlist 93264 instances, 12 SRAM macros
