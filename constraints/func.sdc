@@ -20,6 +20,10 @@ set_clock_uncertainty -setup 160 [get_clocks dfe_clk]
 set_clock_uncertainty -setup 80  [get_clocks ring_clk]
 set_clock_uncertainty -hold  10  [get_clocks {core_clk dfe_clk ring_clk}]
 
+# Clock-path slew at SS. The sign-off limit of 60 ps at TT, scaled by the
+# 1.44 ratio of SS to TT output transition of the tree buffers, gives 86 ps.
+set_max_transition -clock_path 80 [all_clocks]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

@@ -15,6 +15,9 @@ create_clock -name scan_clk -period $scan_period [get_ports {core_clk dfe_clk ri
 set_clock_uncertainty -setup 160 [get_clocks scan_clk]
 set_clock_uncertainty -hold  10  [get_clocks scan_clk]
 
+# Clock-path slew at SS, the same limit as in mode func
+set_max_transition -clock_path 80 [all_clocks]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

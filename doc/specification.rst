@@ -443,37 +443,121 @@ their roots to within 10 ps of core_clk's mean latency at FF.
 10 Floorplan
 ============
 
-Utilization is the standard-cell area after scan replacement plus the macro
-area, over the core area less the PLL keep-out. The estimate from Liberty is
-about 5,030 um2 of scan flops (13,800 x 0.3645 um2), 1,075 um2 for the
-accumulators and 2,500 um2 for other logic, so about 8,600 um2 of standard
-cells, and 8,085 um2 of macros. At 54% the core is about 205 x 154 um. The
-outline is set from the synthesized area at RTL freeze and then fixed.
+The die is a 4:3 rectangle of 227.52 x 170.64 um. A margin of 2.16 um on
+every side leaves a core of 223.20 x 166.32 um, which holds 616 rows of 4,133
+sites (223.18 um). The PLL keep-out takes 24 x 24 um at the southwest corner
+of the core and reaches out to the die corner. Utilization is the standard-cell area after scan replacement plus
+the macro area, over the core area less the keep-out. Taps, end caps, fillers
+and decaps are not counted.
 
-.. table:: Regions (origin at the southwest corner of the core)
+The outline was derived at LANES = 12 from the netlist before the last two
+RTL changes. That netlist held 11,684 um2 of standard cells at the floorplan,
+with 8,086 um2 of macros, so 54% needed 19,770 / 0.54 + 576 = 37,187 um2 of
+core. A core of 616 rows by 223.20 um has 37,122 um2 and gives 54.1%, and
+with the margins the die is 4:3. The frozen netlist gives 55.0% at the
+floorplan. The outline was fixed at RTL freeze and stays fixed.
 
-   ==================  ========  ========  ==================================
-   Region              x (um)    y (um)    Contents
-   ==================  ========  ========  ==================================
-   PLL keep-out        0-24      0-24      nothing below M6
-   Clock root          24-38     0-24      core_clk pin and root buffer
-   Front end           0-30      24-154    dfe_frontend, crossing registers
-                                           on its east side
-   Capture store       38-123    0-87      two rows of two facing pairs
-   Correlator          123-205   0-100     derotator west, lanes east
-   Ring and sequencer  30-100    95-154    ring_node, registers, sequencer
-   Energy              100-177   96-154    three macros on the north edge
-   Serving state       177-205   100-154   fakeram7_128x64 in the northeast
-                                           corner, pins facing west
-   ==================  ========  ========  ==================================
+The size of run final12 at each stage is given below, from its synthesized
+netlist and its floorplan and placement databases. The areas use the width of
+the rows.
 
-A facing pair is one macro mirrored (MY) and one in R0 with an 8 um pin
-channel between them. The keep-out is a hard placement blockage and a routing
-blockage on M1 to M5. Signals use M1 to M7, and M8 and M9 carry power. The
-grid has M1 and M2 rails, M5 and M6 straps and an M7 to M9 mesh, and is fed at
-M9 points on a 50 um pitch for each rail. For IR analysis the macros draw 3 mW
-per 256x64 and 2 mW for the 128x64, and the static drop is at most 3% per
-rail.
+.. table:: Size at LANES = 12
+
+   ========================  ==========  ==========  ==========
+   Figure                    Synthesis   Floorplan   Placement
+   ========================  ==========  ==========  ==========
+   Standard cells            91,555      91,574      88,299
+   Scan flops                11,811      11,811      11,811
+   Standard-cell area (um2)              12,004      11,801
+   Macro area (um2)                      8,086       8,086
+   Core less keep-out (um2)              36,544      36,544
+   Utilization (%)                       55.0        54.4
+   ========================  ==========  ==========  ==========
+
+The macros are placed as below (origin at the southwest corner of the core).
+The capture store stands in two rows of two facing pairs, flush with the south
+edge, and the energy macros and the serving-state macro are flush with the
+north edge.
+
+.. table:: Macros
+
+   ======================  ======  =============  ===========================
+   Macros                  Orient  x (um)         y (um)
+   ======================  ======  =============  ===========================
+   Capture banks 0 and 4   MY      38.0-54.7      0.0-42.0 and 44.2-86.2
+   Capture banks 1 and 5   R0      62.7-79.5      0.0-42.0 and 44.2-86.2
+   Capture banks 2 and 6   MY      81.5-98.2      0.0-42.0 and 44.2-86.2
+   Capture banks 3 and 7   R0      106.2-122.9    0.0-42.0 and 44.2-86.2
+   Energy 0                R0      100.0-116.7    124.3-166.3
+   Energy 1                MY      118.7-135.5    124.3-166.3
+   Energy 2                R0      143.5-160.2    124.3-166.3
+   Serving state           R0      206.4-223.2    144.7-166.3
+   ======================  ======  =============  ===========================
+
+A facing pair is one macro mirrored (MY) and one in R0, with an 8 um pin
+channel between them. Pairs stand 2 um apart back to back, and the two rows
+of the capture store are 2.16 um apart. Energy 0 faces west, towards the ring
+and sequencer logic, and energy 1 and 2 form a facing pair. The serving-state
+macro faces west into the core.
+
+The regions of the placement of run final12 are given below, in the same
+coordinates. Synthesis flattens the design, and only the registers keep the
+name of their unit, so each unit is located by its registers. The span given
+holds the middle 80% of their cell area along each axis.
+
+.. table:: Regions
+
+   ==================  =========  =========  ====================================
+   Region              x (um)     y (um)     Contents
+   ==================  =========  =========  ====================================
+   PLL keep-out        0-24       0-24       no cells, macros or pins
+   Clock and reset     24-38      0-24       core_clk, scan_en and core_rst_n
+                                             pins, between the keep-out and the
+                                             capture store
+   Front end           14-64      91-150     dfe_frontend, 2,560 registers,
+                                             all west of x = 103 and north of
+                                             y = 66
+   Capture store       59-103     24-95      249 registers in the pin channels
+                                             and above the macros
+   Correlator          135-205    15-105     5,674 registers, all east of
+                                             x = 102 and south of y = 133
+   Energy              97-169     108-143    energy_combiner, 685 registers,
+                                             below and between its macros
+   Ring node           102-152    97-117     810 registers
+   Core registers      104-190    100-141    775 registers
+   Gap sequencer       103-192    94-137     421 registers
+   Serving state       184-213    136-159    631 registers, west of its macro
+   ==================  =========  =========  ====================================
+
+The correlator fills the southeast of the core and the front end the
+northwest. The ring node, the core registers, the gap sequencer and the
+energy combiner share the middle of the core, between the capture store and
+the energy macros.
+
+The pins are placed by edge as below. The span is measured along the edge,
+in the same coordinates.
+
+.. table:: Pins
+
+   ===========================================  ======  ===============
+   Ports                                        Edge    Span (um)
+   ===========================================  ======  ===============
+   dfe_clk, dfe_rst_n, dfe_data, dfe_valid      West    y = 111-142
+   state_in_*, state_out_*                      East    y = 131-144
+   ring_*, results_irq, frame_strobe            North   x = 57-100
+   core_clk                                     South   x = 26.0
+   scan_en, core_rst_n                          South   x = 27-37
+   scan_in, scan_out                            South   x = 125-128
+   ===========================================  ======  ===============
+
+The state pins sit just below the serving-state macro and the scan pins just
+east of the capture store.
+
+The keep-out is a hard placement blockage and a routing blockage on M1 to
+M5. Signals use M1 to M7, and M8 and M9 carry power. The grid has M1 and M2
+rails, M5 and M6 straps and an M7 to M9 mesh, and is fed at M9 points on a
+50 um pitch for each rail. For IR analysis the macros draw 3 mW per 256x64
+and 2 mW for the 128x64, and the static drop is at most 3% per rail.
 
 11 Clock trees
 ==============
@@ -487,24 +571,38 @@ the register tree. A hand-placed trunk on M6 and M7 was tried and dropped,
 because the builder then leaves every net driven by a buffer without a tree.
 
 Each SRAM clock pin is taken off the tree before it is built and is then
-driven by a BUFx8 of its own beside the pin. The driver's input joins the
-register tree on the branch of the nearest register that drives one of the
-macro's inputs, at the level that gives the macro the largest lead over those
-registers, up to 15 ps at FF. A gated tree's own root (the clock gate output)
-may be used, the port net may not. The lead meets the macro hold time by
-skew. Where the branch gives less, hold buffers make up the rest.
+driven by a BUFx8 of its own. The driver's input joins the register tree on
+the branch of the nearest register that drives one of the macro's inputs, at
+the level that gives the macro the largest lead over those registers, up to
+15 ps at FF. A gated tree's own root (the clock gate output) may be used, the
+port net may not. The driver is placed beside the cell that drives the net
+it joins, so that the BUFx8, not an ICGx1 or a leaf buffer, drives the wire
+to the macro. The lead meets the macro hold time by skew. Where the branch
+gives less, hold buffers make up the rest.
 
 The dfe_clk and ring_clk trees are shallower than core_clk's, and the three
-clock ports share no cell. Chains of BUFx2 buffers at the dfe_clk and ring_clk
-roots bring the mean latency of each tree to within half a buffer delay of
-core_clk's at FF. This keeps the synchronous crossing and every path between
-domains in mode shift within the hold margin.
+clock ports share no cell. A buffer chain at each of the dfe_clk and ring_clk
+roots sets the tree's mean latency at FF a few ps ahead of core_clk's, so
+that the many core_clk to dfe_clk and core_clk to ring_clk paths of mode
+shift meet hold without buffers. The chain is a BUFx12f next to the tree,
+which drives the wire from the pin, and BUFx2 cells at the pin. The tree
+stage sets it on the placement estimate, and global routing sets it again
+on its own wires, aiming 5 ps ahead plus 8 ps for the further lag that
+extraction showed against global-route wires in run final12 (12.5 ps on
+ring_clk and 10.7 ps on dfe_clk, part of it from a BUFx2 that then drove the
+wire to the ring_clk tree).
 
 Insertion delay is at most 350 ps on core_clk and dfe_clk, and skew at most
 80 ps within each domain, at every corner and in both modes. Both are
 measured from the late arrivals at the register and SRAM clock pins, with the
-5% OCV derates, by the project's clock report. The constraints set no limit
-on clock-path slew.
+5% OCV derates, by the project's clock report.
+
+The slew at every clock-tree pin is at most 80 ps at SS. Sign-off allows
+60 ps at TT, and the SS output transition of the tree buffers is 1.44 times
+their TT value across the Liberty table (BUFx8, SLVT), which gives 86 ps. Both
+constraint files set 80 ps with ``set_max_transition -clock_path``, and the
+clock report reads the slew at every pin of the trees at each corner and
+mode.
 
 12 Test
 =======
@@ -522,7 +620,11 @@ gates are ICG cells with SE on ``scan_en``.
 In mode ``func`` scan_en is 0. In mode ``shift`` scan_clk drives all three
 clock pins and scan_en is left free, so that the capture cycle is timed too.
 The flow repairs hold with the functional constraints after the tree and then
-again with the shift constraints, because ORFS reads one SDC a session.
+again with the shift constraints, because ORFS reads one SDC a session. Hold
+in mode shift is repaired once more on global-route wires with a 12 ps
+margin, and the routed-database ECO repairs what extraction still shows,
+with a 3 ps margin. Each scan port has a buffer of its own, which the
+stitching script adds, because port buffering runs before the chains exist.
 
 13 Units
 ========

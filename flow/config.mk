@@ -147,3 +147,21 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
 # global-route estimates and the extracted parasitics.
 export HOLD_SLACK_MARGIN  = 8
 export SETUP_SLACK_MARGIN = 0
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
+
+# Hold in mode shift is repaired again on global-route wires, GRT_SHIFT_HOLD_MARGIN
+# past zero, in a stage of its own (grt_shift.tcl).
+export GRT_SHIFT_HOLD_MARGIN = 12
+
+# ------------------------------------------------------------------------------
+# Routed-database ECO
+# ------------------------------------------------------------------------------
+
+# Extraction in the ECO read shift-mode hold within 4 ps of sign-off, so a
+# small margin serves there.
+export ECO_HOLD_MARGIN = 3

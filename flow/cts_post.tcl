@@ -88,15 +88,30 @@ proc input_registers { inst } {
   return $found
 }
 
-# Each macro gets a clock driver of its own beside its clock pin, because a
-# macro pin hung straight on the tree stretched a leaf net across the array
-# and arrived 50 to 65 ps after its registers. The driver's input starts on
+# Each macro gets a clock driver of its own, because a macro pin hung straight
+# on the tree stretched a leaf net across the array and arrived 50 to 65 ps
+# after its registers. The driver stands beside the cell that drives its
+# input net, so that its strong output, not a leaf buffer or a clock gate,
+# carries the wire to the macro. A driver placed at the macro left an ICGx1
+# driving that wire with over 200 ps of slew. The driver's input starts on
 # the leaf net of the nearest register that drives one of the macro's inputs
 # and climbs that register's branch, one level a round, until the macro leads
 # the mean arrival of its input registers on the same tree by 15 ps at the
 # fast corner. The lead meets the macro hold time by skew, not by buffers on
 # some 80 inputs a macro. A gated tree's own root, the clock gate output, may
 # be taken; the port net may not.
+# The driver goes just east of the cell that drives the net, inside the
+# core; detailed placement legalizes it afterwards.
+proc place_beside_source { block inst net } {
+  set core   [$block getCoreArea]
+  set source [driver_iterm $net]
+  set box    [[$source getInst] getBBox]
+  set x [expr { min([$box xMax], [$core xMax] - [[$inst getMaster] getWidth]) }]
+  set y [expr { min([$box yMin], [$core yMax] - [[$inst getMaster] getHeight]) }]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
 set lead_floor   15.0
 set driver_cell  BUFx8_ASAP7_75t_SL
 set sram_branch  [dict create]
@@ -146,23 +161,14 @@ foreach entry $::sram_clock_sources {
     [$inst findITerm clk] connect $source
     continue
   }
-  # The driver stands just outside the macro edge that carries the pins.
-  set box [$inst getBBox]
-  set centre_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-  if { $macro_x < $centre_x } {
-    set driver_x [expr { [$box xMin] - round(1.5 * $dbu) }]
-  } else {
-    set driver_x [expr { [$box xMax] + round(0.5 * $dbu) }]
-  }
   set base [string map {. _} $inst_name]
   set driver_inst [odb::dbInst_create $block [[ord::get_db] findMaster $driver_cell] ${base}_clock_driver]
-  $driver_inst setLocation $driver_x $macro_y
-  $driver_inst setPlacementStatus PLACED
   set clock_net [odb::dbNet_create $block ${base}_clock]
   $clock_net setSigType CLOCK
   [$driver_inst findITerm Y] connect $clock_net
   [$inst findITerm clk] connect $clock_net
   [$driver_inst findITerm A] connect [lindex $best_path 0]
+  place_beside_source $block $driver_inst [lindex $best_path 0]
 
   dict set sram_branch $inst_name [lrange $best_path 0 3]
   dict set sram_level  $inst_name 0
@@ -171,9 +177,11 @@ foreach entry $::sram_clock_sources {
 }
 
 proc move_driver { block driver_name net } {
-  set input [[$block findInst $driver_name] findITerm A]
+  set driver [$block findInst $driver_name]
+  set input  [$driver findITerm A]
   $input disconnect
   $input connect $net
+  place_beside_source $block $driver $net
 }
 
 # Whether a register's clock pin hangs below the net, through buffers
@@ -265,8 +273,9 @@ dict for {inst_name path} $sram_branch {
 # ------------------------------------------------------------------------------
 
 # The three clock ports share no cell. Buffers at the dfe_clk and ring_clk
-# roots bring each tree's mean latency within a few ps of core_clk's at the
+# roots bring each tree's mean latency to a few ps ahead of core_clk's at the
 # fast corner, where hold between the domains is tightest in mode shift.
+# Global routing sets them again on its own wires.
 proc mean_sink_arrival { clock_name which } {
   set values {}
   foreach pin [all_registers -clock $clock_name -clock_pins] {
@@ -279,7 +288,11 @@ proc mean_sink_arrival { clock_name which } {
   return [mean_of $values]
 }
 
-set root_cell   BUFx2_ASAP7_75t_SL
+# The first buffer, which ends up next to the tree, drives the long wire to
+# the tree's root. A BUFx2 there gave 35 ps of slew and read 10 ps slower
+# after extraction than in the estimate, so it is a strong one.
+set root_cells  {BUFx12f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
+set root_lead   5.0
 set core_mean   [mean_sink_arrival core_clk early]
 utl::info FLW 922 [format "core_clk mean latency: %.1f ps fast, %.1f ps slow." \
   $core_mean [mean_sink_arrival core_clk late]]
@@ -297,8 +310,9 @@ foreach clock_name {dfe_clk ring_clk} {
   set mean [mean_sink_arrival $clock_name early]
   set step 0.0
   set added 0
-  while { $core_mean - $mean > $step / 2 && $added < 40 } {
+  while { $core_mean - $root_lead - $mean > $step / 2 && $added < 40 } {
     set root_net [$bterm getNet]
+    set root_cell [lindex $root_cells [expr { $added == 0 ? 0 : 1 }]]
     insert_buffer -buffer_cell $root_cell -net [$root_net getName] \
       -location [list $pin_x $pin_y] \
       -buffer_name ${clock_name}_root_$added -net_name ${clock_name}_root_$added

@@ -3,13 +3,13 @@
 # Routed-database ECO: scan port buffers and shift hold
 # ==============================================================================
 
-# The chains were stitched after port buffering, so twelve scan_in pins drove
-# a flop's SI and seven scan_out pins hung on a flop output shared with logic.
-# Each such port gets a buffer of its own. In mode shift the first flop of
-# each chain then missed hold from its scan_in pin by up to 62 ps at SS, so
-# hold is repaired with the shift constraints. Functional paths are not
-# touched: scan_in and scan_out are false paths for hold in mode func. Only the
-# nets whose pins changed or moved are routed again.
+# The last repair of the flow, on extracted wires: a buffer for any scan port
+# that meets a flop with none, and hold in mode shift, where the trees of the
+# three clock ports meet with no common path. Stitching buffers the scan ports
+# and global routing repairs shift hold with a margin, so this stage usually
+# finds nothing and writes the database unchanged. Otherwise only the new
+# cells move, global routing is updated for the nets whose pins changed, and
+# detailed routing runs again from the guides.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -58,6 +58,45 @@ set_global_routing_layer_adjustment \
   $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# ------------------------------------------------------------------------------
+# What is left
+# ------------------------------------------------------------------------------
+
+proc bare_scan_ports { block } {
+  set bare {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if { ![string match scan_in* $name] && ![string match scan_out* $name] } {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      if { ![regexp {^BUF} [[[$iterm getInst] getMaster] getName]] } {
+        lappend bare $bterm
+        break
+      }
+    }
+  }
+  return $bare
+}
+
+set hold_before [worst_slack -min]
+set bare_ports  [bare_scan_ports $block]
+utl::info FLW 973 [format "Extracted shift-mode hold slack %.1f ps, %d bare scan ports." \
+  $hold_before [llength $bare_ports]]
+report_worst_slack -min
+report_worst_slack -max
+if { $hold_before >= 0 && [llength $bare_ports] == 0 } {
+  utl::info FLW 974 "Nothing to repair: the routed database is written unchanged."
+  write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  exit
+}
+
+# Cells already placed are locked, so that only the new ones move.
+set fixed_status [dict create]
+foreach inst [$block getInsts] {
+  dict set fixed_status [$inst getName] [$inst getPlacementStatus]
+}
+
 remove_fillers
 set before [net_pins $block]
 global_route -start_incremental
@@ -66,23 +105,14 @@ global_route -start_incremental
 # Scan port buffers
 # ------------------------------------------------------------------------------
 
-set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set added 0
-foreach bterm [$block getBTerms] {
+foreach bterm $bare_ports {
   set name [$bterm getName]
   if { ![string match scan_in* $name] && ![string match scan_out* $name] } {
     continue
   }
   set net [$bterm getNet]
-  set bare 0
-  foreach iterm [$net getITerms] {
-    if { ![regexp {^BUF} [[[$iterm getInst] getMaster] getName]] } {
-      set bare 1
-    }
-  }
-  if { !$bare } {
-    continue
-  }
 
   # The buffer stands just inside the core beside the pin.
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
@@ -119,10 +149,20 @@ global_connect
 # Hold in mode shift
 # ------------------------------------------------------------------------------
 
+foreach inst [$block getInsts] {
+  if { [dict exists $fixed_status [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+  }
+}
 detailed_placement
-report_worst_slack -min
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 detailed_placement
+dict for {name status} $fixed_status {
+  set inst [$block findInst $name]
+  if { $inst != "NULL" && $status eq "PLACED" } {
+    $inst setPlacementStatus PLACED
+  }
+}
 check_placement -verbose
 global_connect
 report_worst_slack -min
@@ -144,11 +184,25 @@ dict for {name pins} $after {
   }
   incr touched
 }
-utl::info FLW 971 "$touched nets routed again."
+utl::info FLW 971 "$touched nets with changed pins."
 
 global_route -end_incremental
 filler_placement $::env(FILL_CELLS)
 global_connect
+
+# The detailed router does not take up the wires of a routed database: it
+# assigns tracks to every guide again, and the old wires then read as 1.7
+# million violations in its first pass. Every signal wire is taken off, and
+# the router works from the updated guides as in the route stage.
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 if { ![design_is_routed] } {

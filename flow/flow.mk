@@ -29,8 +29,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 OPENROAD_CHECK = openroad -no_init -no_splash -threads $(FLOW_CORES) -exit
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-shift-hold flow-route \
-        flow-eco flow-final flow-gate flow-gui flow-clean \
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-shift-hold flow-grt \
+        flow-grt-shift flow-route flow-eco flow-final flow-gate flow-gui flow-clean \
         flow-redo-synth flow-redo-floorplan flow-redo-place \
         check-floorplan check-floorplan-selftest
 
@@ -75,22 +75,40 @@ $(FLOW_RESULTS)/4_2_shift_hold.odb: $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_MK_DIR)/s
 flow-shift-hold: flow-cts $(FLOW_RESULTS)/4_2_shift_hold.odb
 	bash $(FLOW_MK_DIR)/stage_key.sh store shift_hold
 
-flow-route: flow-shift-hold
+# Global routing sets the dfe_clk and ring_clk root delays again on its own
+# wires (grt_post.tcl), and hold in mode shift is then repaired on the same
+# wires. The repaired copy replaces the one that detailed routing reads.
+flow-grt: flow-shift-hold
+	$(ORFS) grt
+
+$(FLOW_RESULTS)/5_1_grt_shift.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_MK_DIR)/grt_shift.tcl $(FLOW_ROOT)/constraints/shift.sdc
+	env SHIFT_SDC=$(FLOW_ROOT)/constraints/shift.sdc \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/grt_shift.tcl RUN_LOG_NAME_STEM=5_1_grt_shift
+	test -f $@
+	cp $@ $(FLOW_RESULTS)/5_1_grt.odb
+	touch $@
+
+flow-grt-shift: flow-grt $(FLOW_RESULTS)/5_1_grt_shift.odb
+	bash $(FLOW_MK_DIR)/stage_key.sh store grt
+
+flow-route: flow-grt-shift
 	$(ORFS) route
 	bash $(FLOW_MK_DIR)/stage_key.sh store route
 
-# The ECO on the routed database writes a copy over the one that the final
-# stage reads. It is not yet part of flow-final, because its first run was
-# stopped before detailed routing ended.
+# The ECO on the routed database buffers any scan port left bare and repairs
+# what remains of hold in mode shift on extracted wires. Its copy replaces the
+# one that the final stage reads.
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_MK_DIR)/eco.tcl $(FLOW_ROOT)/constraints/shift.sdc
 	env SHIFT_SDC=$(FLOW_ROOT)/constraints/shift.sdc \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $@
 	cp $@ $(FLOW_RESULTS)/5_route.odb
+	touch $@
 
 flow-eco: flow-route $(FLOW_RESULTS)/5_4_eco.odb
+	bash $(FLOW_MK_DIR)/stage_key.sh store eco
 
-flow-final: flow-route
+flow-final: flow-eco
 	$(ORFS) finish
 	bash $(FLOW_MK_DIR)/stage_key.sh store final
 

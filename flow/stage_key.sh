@@ -19,7 +19,7 @@ cd "$(dirname "$0")/.."
 RESULTS=build/flow/results/asap7/ernak_mgs/base
 LOGS=build/flow/logs/asap7/ernak_mgs/base
 REPORTS=build/flow/reports/asap7/ernak_mgs/base
-STAGES=(synth floorplan place cts shift_hold route final)
+STAGES=(synth floorplan place cts shift_hold grt route eco final)
 
 # ------------------------------------------------------------------------------
 # Inputs and outputs by stage
@@ -33,7 +33,9 @@ inputs_of() {
     place)      echo flow/scan_stitch.tcl flow/supply_connect.tcl ;;
     cts)        echo flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl ;;
     shift_hold) echo flow/shift_hold.tcl constraints/shift.sdc ;;
+    grt)        echo flow/grt_post.tcl flow/grt_shift.tcl ;;
     route)      echo ;;
+    eco)        echo flow/eco.tcl ;;
     final)      echo ;;
   esac
 }
@@ -45,7 +47,9 @@ prefix_of() {
     place)      echo "3_ scan_chains.txt" ;;
     cts)        echo "4_1 4_cts" ;;
     shift_hold) echo 4_2 ;;
-    route)      echo "5_1 5_2 5_3 5_route route.guide" ;;
+    grt)        echo "5_1 route.guide" ;;
+    route)      echo "5_2 5_3" ;;
+    eco)        echo "5_4 5_route" ;;
     final)      echo "6_" ;;
   esac
 }
