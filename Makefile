@@ -10,7 +10,7 @@ SIGNOFF := signoff run $(CONFIG)
 
 include flow/flow.mk
 
-.PHONY: ci test tables model vectors bench function early xcheck xcheck-selftest \
+.PHONY: ci ci-placement test tables model vectors bench function early xcheck xcheck-selftest \
         signoff signoff-run own-checks own-checks-selftest scan-shift xcheck-netlist \
         clock-report hold-table shift-risk cell-report views picture survivor-proofs
 
@@ -44,14 +44,16 @@ survivor-proofs:
 # Sign-off groups
 # ------------------------------------------------------------------------------
 
+SIGNOFF_JOBS ?= $(FLOW_CORES)
+
 bench:
-	$(SIGNOFF) --only lock,design,bench -j $(FLOW_CORES) --out build/signoff/bench
+	$(SIGNOFF) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
 
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants,coverage -j $(FLOW_CORES) --out build/signoff/function
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/function
 
-early: flow-place
-	$(SIGNOFF) --early $(FLOW_RESULTS)/3_place.odb
+early: flow-global-place
+	$(SIGNOFF) --early $(GLOBAL_PLACE_DB) -j $(SIGNOFF_JOBS)
 
 # ------------------------------------------------------------------------------
 # Sign-off of the routed design
@@ -133,6 +135,15 @@ signoff:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-test: tables vectors model xcheck xcheck-selftest function
+test: tables vectors model xcheck xcheck-selftest survivor-proofs function
 
-ci: test flow-gate early check-floorplan check-floorplan-selftest
+# Sign-off groups beside the flow
+ci:
+	$(MAKE) -j 8 --output-sync=target --no-print-directory test ci-placement
+
+# ORFS makes the synthesis netlist and its SDC in one rule with two targets,
+# which a parallel make can run twice at once, so the flow gets a serial make.
+# The checks on the placed design then take the database as it stands (-o).
+ci-placement:
+	$(MAKE) -j 1 flow-global-place
+	$(MAKE) -j 4 -o flow-global-place flow-gate early check-floorplan check-floorplan-selftest

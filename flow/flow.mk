@@ -121,10 +121,18 @@ flow-redo-floorplan:
 flow-redo-place:
 	$(ORFS) clean_place place
 
+# CI stops at global placement, whose database already holds the scan chains.
+GLOBAL_PLACE_DB := $(FLOW_RESULTS)/3_3_place_gp.odb
+
+.PHONY: flow-global-place
+
+flow-global-place: flow-floorplan
+	$(ORFS) 3_3_place_gp
+
 # The gate stops on unconstrained endpoints, unmatched SDC objects, illegal
 # macros and unconnected supplies. ORFS pipes the run through tee, so the
 # verdict is read from the log.
-flow-gate: flow-place
+flow-gate: flow-global-place
 	$(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/place_gate.tcl RUN_LOG_NAME_STEM=3_gate
 	grep -q '^PLACEMENT GATE PASSED' $(FLOW_LOGS)/3_gate.log
 
@@ -138,7 +146,7 @@ flow-clean:
 # Floorplan check
 # ------------------------------------------------------------------------------
 
-CHECK_DB ?= $(FLOW_RESULTS)/3_place.odb
+CHECK_DB ?= $(GLOBAL_PLACE_DB)
 
 check-floorplan:
 	cd $(FLOW_ROOT) && env CHECK_DB=$(CHECK_DB) \

@@ -7,7 +7,7 @@
 # and FLOORPLAN_DB the floorplan database, whose utilization is judged.
 
 set results  build/flow/results/asap7/ernak_mgs/base
-set check_db [expr { [info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$results/3_place.odb" }]
+set check_db [expr { [info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$results/3_3_place_gp.odb" }]
 set plan_db  [expr { [info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "$results/2_floorplan.odb" }]
 
 set failures 0
