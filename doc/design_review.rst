@@ -101,36 +101,40 @@ until that run exists.
    R4    bench run ``resets`` passes
    R5    bench run ``resets`` passes
    R6    bench run ``workload`` passes (three cells over four windows)
-   R7    window_cycles 23,623 at LANES = 12 against 24,654; the locked
-         16-lane bound of 17,930 is listed as pending
+   R7    window_cycles 23,624 at LANES = 12 against the locked 24,654
+         (goal bench_window_cycles passes, run close12)
    R8    ``make model`` passes; SEARCH_CYCLES lies within the schedule plus
          the drain in every run that reports it
    R9    constrained and exceptions pass in both modes on the routed
          design; crossings passes (10 of 10) once the synchronizer, reset
          and held-data crossings are listed (run final12)
-   R10   floorplan check passes the region rules; the density map is not
-         read yet
+   R10   floorplan check passes the region rules; the region table of the
+         specification's floorplan section, read from the placed design of
+         run final12, puts the energy combiner's registers between y = 108
+         and 143 um, below and between its macros
    R11   utilization read 64.7% on the planned outline (run place12); on
          the outline of 227.52 x 170.64 um it reads 55.0% at the floorplan
          (run place12c)
-   R12   root delays of 8 and 10 BUFx2 matched the dfe_clk and ring_clk
-         means to core_clk's within 2 ps at FF at the placement estimate
-         (run cts12); after extraction they sit 4.4 and 13.6 ps behind it
-         at FF. In mode shift at FF, 53 of the 55 hold misses that the
-         project's own timing run lists are core_clk report and status
-         registers into ring_clk registers (run final12); the hold-buffer table by clock pair, mode and corner
-         is in run final12
-   R13   open: 3 of 12 macros lead their input registers by 15 ps or more
-         at FF; the capture-store macros trail theirs, and their input
-         hold is met by buffers instead (run final12)
+   R12   closed by run close12: the dfe_clk and ring_clk root chains are
+         set again on global-route wires, and after extraction they sit
+         9.1 ps ahead of and 5.7 ps behind core_clk's mean at FF (4.4 and
+         13.6 ps behind in run final12); hold in mode shift passes at SS,
+         TT and FF (+13.8, +8.9, +5.0 ps), with 157 hold buffers on
+         core_clk to ring_clk paths and 46 the other way, 3,471 in all
+         (2.06% of the standard-cell area); the table by clock pair, mode
+         and corner is in the integration notes
+   R13   open: no macro leads its input registers by 15 ps at FF in run
+         close12 (capture store -41.7 to -18.5 ps, energy +1.3 to +9.3 ps,
+         state -11.1 ps); every macro input meets hold at FF in both modes
+         with hold buffers (worst +14.8 ps); the capture store needs a
+         second gate per pair fed higher up the core_clk tree
    R14   floorplan check: every row segment has a tap within 30 um
    S1    bench run ``resets`` passes (restore within 140 cycles)
    S2    bench run ``collisions`` passes (INVALIDATED)
    S3    bench run ``energy`` passes (FRESH without NEW_ACCUM)
-   S4    open: ``signoff run`` on the routed design misses hold in mode
-         shift at SS, TT and FF, on core_clk to ring_clk paths and from
-         scan_in pins; the ECO that repairs them on extracted wires has not
-         finished (run final12)
+   S4    closed by run close12: ``signoff run`` passes hold in mode shift
+         at SS, TT and FF on the routed design with the ECO, and no scan
+         hop joins two clock trees
    S5    floorplan check passes with taps in every channel row
    S6    bench run ``resets`` passes
    ====  =================================================================

@@ -17,15 +17,16 @@ PLL. The DFE stream enters on the west edge, the serving-state port leaves on
 the east edge, and the register ring, the interrupt and the frame strobe are
 on the north edge. The scan port is on the south edge.
 
-The figures below come from run final12, the first routed design, and its
-full sign-off run (*Run final12: first routed design, signoff*). That run is
-not signed off, so the figures will be taken again from the run that is.
+The figures below come from run close12, the closure run from the revised
+RTL, and its full sign-off run (*Run close12: closure run from the revised
+RTL*). That run is not signed off, so the figures will be taken again from
+the run that is.
 
 2 Pins
 ======
 
 The signal pins are placed as listed below, read from the LEF abstract of run
-final12. Positions are pin centres along the edge, in um from the die origin
+close12. Positions are pin centres along the edge, in um from the die origin
 at the southwest corner. Each pin is 24 nm wide and reaches 84 nm into the
 block (core_clk 400 nm).
 
@@ -34,24 +35,24 @@ block (core_clk 400 nm).
    =====  =====  ==========================  =====================
    Edge   Layer  Pins                        Position (um)
    =====  =====  ==========================  =====================
-   West   M4     ``dfe_data[63:0]``          y 113.20 to 144.20
-   West   M4     ``dfe_valid``               y 116.65
-   West   M4     ``dfe_rst_n``               y 121.26
-   West   M4     ``dfe_clk``                 y 144.30
-   East   M4     ``state_out_data[63:0]``    y 133.26 to 144.40
+   West   M4     ``dfe_rst_n``               y 108.11
+   West   M4     ``dfe_data[63:0]``          y 122.03 to 145.16
+   West   M4     ``dfe_valid``               y 132.01
+   West   M4     ``dfe_clk``                 y 144.88
+   East   M4     ``state_out_data[63:0]``    y 133.26 to 145.84
    East   M4     ``state_out_valid``         y 133.36
    East   M4     ``state_out_ready``         y 133.45
-   East   M4     ``state_in_data[63:0]``     y 136.43 to 145.84
-   East   M4     ``state_in_valid``          y 136.91
-   East   M4     ``state_in_ready``          y 139.12
-   North  M5     ``ring_in_valid``           x 58.86
-   North  M5     ``ring_out_data[7:0]``      x 59.82 to 67.98
-   North  M5     ``ring_rst_n``              x 60.20
-   North  M5     ``ring_out_valid``          x 62.60
-   North  M5     ``results_irq``             x 76.14
-   North  M5     ``ring_in_data[7:0]``       x 78.35 to 80.56
-   North  M5     ``ring_clk``                x 102.06
-   North  M5     ``frame_strobe``            x 102.16
+   East   M4     ``state_in_data[63:0]``     y 136.43 to 145.55
+   East   M4     ``state_in_valid``          y 137.39
+   East   M4     ``state_in_ready``          y 138.06
+   North  M5     ``ring_clk``                x 100.14
+   North  M5     ``frame_strobe``            x 100.24
+   North  M5     ``ring_in_data[7:0]``       x 100.33 to 102.06
+   North  M5     ``ring_out_data[7:0]``      x 100.43 to 102.16
+   North  M5     ``results_irq``             x 100.62
+   North  M5     ``ring_in_valid``           x 100.91
+   North  M5     ``ring_out_valid``          x 101.29
+   North  M5     ``ring_rst_n``              x 101.96
    South  M5     ``core_clk``                x 28.14
    South  M5     ``scan_en``                 x 29.20
    South  M5     ``core_rst_n``              x 39.08
@@ -85,31 +86,31 @@ relation at the pins is part of the block's timing. In scan shift the tester
 clock drives all three clock pins together.
 
 The latency from each clock pin to the register clock pins is given below,
-in ps, from the routed database and SPEF of run final12 with one corner
+in ps, from the routed database and SPEF of run close12 with one corner
 loaded in each openroad session. A register's latency is taken midway between
 its early and late arrival under the 5% OCV derates of the SDC. The clock pin
 is driven by an ideal edge, so the delay of the chip's own clock driver comes
 on top.
 
-.. table:: Clock latency at the registers, run final12
+.. table:: Clock latency at the registers, run close12
 
    ========  =========  ======  =====  =====  =====
    Clock     Registers  Corner  Min    Mean   Max
    ========  =========  ======  =====  =====  =====
-   core_clk  8,430      SS      194.4  230.3  310.0
-   core_clk  8,430      TT      158.4  183.7  231.0
-   core_clk  8,430      FF      139.6  159.3  189.9
-   dfe_clk   2,567      SS      266.5  271.5  279.5
-   dfe_clk   2,567      TT      202.3  206.8  213.6
-   dfe_clk   2,567      FF      167.3  171.4  177.4
-   ring_clk  814        SS      265.7  286.9  295.5
-   ring_clk  814        TT      202.5  217.8  225.3
-   ring_clk  814        FF      168.4  180.2  187.3
+   core_clk  8,430      SS      200.5  232.9  309.1
+   core_clk  8,430      TT      164.5  186.6  241.9
+   core_clk  8,430      FF      145.8  162.1  206.6
+   dfe_clk   2,567      SS      225.8  242.3  253.7
+   dfe_clk   2,567      TT      177.7  188.4  199.5
+   dfe_clk   2,567      FF      151.6  159.0  169.8
+   ring_clk  814        SS      256.2  266.0  274.5
+   ring_clk  814        TT      197.2  206.0  214.4
+   ring_clk  814        FF      164.8  173.3  181.9
    ========  =========  ======  =====  =====  =====
 
-The twelve SRAM clock pins on core_clk lie between 193.1 and 336.8 ps at SS,
-157.7 and 251.8 ps at TT and 138.6 and 207.1 ps at FF. The core_clk tree of
-run final12 misses the block's own skew and insertion targets, an open item,
+The twelve SRAM clock pins on core_clk lie between 208.4 and 304.9 ps at SS,
+175.1 and 236.7 ps at TT and 157.6 and 203.7 ps at FF. The core_clk tree of
+run close12 misses the block's own skew and insertion targets, an open item,
 so its spread is wider than that of the other two trees. The Liberty views
 carry each tree as the early minimum and late maximum over all its sinks,
 SRAM pins included, as listed below in ps.
@@ -119,9 +120,9 @@ SRAM pins included, as listed below in ps.
    ========  =============  =============  =============
    Clock     SS min / max   TT min / max   FF min / max
    ========  =============  =============  =============
-   core_clk  190.2 / 343.5  155.0 / 256.8  136.5 / 211.0
-   dfe_clk   261.1 / 285.0  198.6 / 217.4  164.5 / 180.4
-   ring_clk  260.7 / 300.9  199.0 / 229.0  165.7 / 190.2
+   core_clk  195.8 / 317.2  160.7 / 247.8  142.5 / 211.5
+   dfe_clk   220.8 / 258.9  174.0 / 203.2  148.6 / 172.7
+   ring_clk  251.1 / 280.4  193.7 / 218.7  162.2 / 185.3
    ========  =============  =============  =============
 
 4 Resets
@@ -215,9 +216,9 @@ Every flop is in one of 16 chains, and chain n runs from ``scan_in[n]`` to
 ``scan_out[n]``. Each chain stays within one clock domain, so no lockup latch
 is used. The flops are SDFH cells, whose only output is QN, so a chain of odd
 length returns its data inverted. ``scan_en`` high shifts the chains and
-opens every clock gate. The chains of run final12 are listed below.
+opens every clock gate. The chains of run close12 are listed below.
 
-.. table:: Scan chains, run final12
+.. table:: Scan chains, run close12
 
    =====  ============================  ========  =====
    Chain  Ports                         Domain    Flops
@@ -257,18 +258,18 @@ keep-out, so the chip routes nothing else over the block.
 ===================
 
 The power of the testbench's sustained workload (642.9 us of simulated time),
-from the full sign-off run of final12 at TT, is split as below.
+from the full sign-off run of close12 at TT, is split as below.
 
-.. table:: Power at the workload, run final12
+.. table:: Power at the workload, run close12
 
    ===================  ==========
    Part                 Power (mW)
    ===================  ==========
    SRAM macros          49.3
-   Clock network        8.0
+   Clock network        8.1
    Sequential cells     6.6
    Combinational cells  2.4
-   Total                66.3
+   Total                66.4
    ===================  ==========
 
 The macro figure holds the IR allowance of 3 mW for each of the eleven
@@ -294,16 +295,62 @@ listed below in die coordinates.
    35.32, 85.32, 135.32              32.56, 82.96, 133.36, 183.76         4.16, 54.56, 104.96, 155.36, 205.76
    ================================  ===================================  ===================================
 
-That is 32 VDD and 31 VSS bumps. With them, the block's own drop is 2.05% on
-VDD (14.4 mV) and 2.80% on VSS (19.6 mV), against its limit of 3% per rail.
-The drops of the levels add, so the chip's share of each rail's budget must
-leave room for these figures.
+That is 32 VDD and 31 VSS bumps. With them, the block's own drop in run
+close12 is 2.07% on VDD (14.5 mV) and 2.81% on VSS (19.7 mV), against its
+limit of 3% per rail. The drops of the levels add, so the chip's share of
+each rail's budget must leave room for these figures.
 
 10 Hold buffers
 ===============
 
-This section takes the table of hold-buffer area by clock pair, mode and
-corner from the final run.
+The hold buffers of run close12 are listed below for each mode by launch and
+capture clock and by corner, as count (n), area (um2) and share of the
+standard-cell area (%).
+
+.. table:: Hold buffers in mode func
+
+   ==============  ==============  =====  =======  =====  =====  =======  =====  =====  =======  =====
+   Clocks                          SS                     TT                     FF
+   ------------------------------  ---------------------  ---------------------  ---------------------
+   Launch          Capture         n      um2      %      n      um2      %      n      um2      %
+   ==============  ==============  =====  =======  =====  =====  =======  =====  =====  =======  =====
+   core_clk        core_clk        2195   160.38   1.30   2195   160.38   1.30   2195   160.38   1.30
+   dfe_clk         core_clk        207    15.09    0.12   207    15.09    0.12   208    15.16    0.12
+   dfe_clk         dfe_clk         67     4.88     0.04   67     4.88     0.04   66     4.81     0.04
+   ring_clk        ring_clk        30     2.19     0.02   30     2.19     0.02   30     2.19     0.02
+   input ports     core_clk        412    30.03    0.24   412    30.03    0.24   412    30.03    0.24
+   input ports     dfe_clk         319    23.26    0.19   319    23.26    0.19   319    23.26    0.19
+   input ports     ring_clk        25     1.82     0.01   25     1.82     0.01   25     1.82     0.01
+   no hold path                    216    15.75    0.13   216    15.75    0.13   216    15.75    0.13
+   Total                           3471   253.40   2.06   3471   253.40   2.06   3471   253.40   2.06
+   ==============  ==============  =====  =======  =====  =====  =======  =====  =====  =======  =====
+
+.. table:: Hold buffers in mode shift
+
+   ==============  ==============  =====  =======  =====  =====  =======  =====  =====  =======  =====
+   Clocks                          SS                     TT                     FF
+   ------------------------------  ---------------------  ---------------------  ---------------------
+   Launch          Capture         n      um2      %      n      um2      %      n      um2      %
+   ==============  ==============  =====  =======  =====  =====  =======  =====  =====  =======  =====
+   core_clk        core_clk        2157   157.61   1.28   2157   157.61   1.28   2157   157.61   1.28
+   core_clk        ring_clk        157    11.45    0.09   157    11.45    0.09   157    11.45    0.09
+   dfe_clk         core_clk        207    15.09    0.12   207    15.09    0.12   208    15.16    0.12
+   dfe_clk         dfe_clk         67     4.88     0.04   67     4.88     0.04   66     4.81     0.04
+   ring_clk        core_clk        42     3.06     0.02   46     3.35     0.03   46     3.35     0.03
+   ring_clk        ring_clk        23     1.68     0.01   19     1.39     0.01   19     1.39     0.01
+   input ports     core_clk        472    34.41    0.28   472    34.41    0.28   472    34.41    0.28
+   input ports     dfe_clk         319    23.26    0.19   319    23.26    0.19   319    23.26    0.19
+   input ports     ring_clk        27     1.97     0.02   27     1.97     0.02   27     1.97     0.02
+   Total                           3471   253.40   2.06   3471   253.40   2.06   3471   253.40   2.06
+   ==============  ==============  =====  =======  =====  =====  =======  =====  =====  =======  =====
+
+A clock is named by the port whose tree clocks the register, so in mode
+``shift`` the names stand for the three branches of scan_clk. Each buffer is
+counted once in every column, under the worst hold path through it, and the
+row *no hold path* holds the buffers that no hold check of mode ``func``
+crosses. In every column the total is 3,471 buffers of 253.40 um2, which is
+2.06% of the standard-cell area of 12,325.4 um2, against the limit of 8%
+(986.0 um2).
 
 11 Hand-off views
 =================
@@ -317,7 +364,7 @@ flow:
 
 .. code-block:: text
 
-   make views VIEW_SOURCE=path/to/results VIEWS=build/views_final12
+   make views VIEW_SOURCE=path/to/results VIEWS=build/views_close12
 
 The views are listed below.
 
@@ -351,17 +398,17 @@ openroad session that holds the routed database, its SPEF and all three
 corners, after the mode's SDC has been read. Each budget then names its
 reference register as ``-reference_pin``, and the file needs nothing outside
 itself. Times are in ps and capacitances in fF. The reference registers of run
-final12 are listed below.
+close12 are listed below.
 
-.. table:: Reference registers, run final12
+.. table:: Reference registers, run close12
 
    =====  ========  =================================================================================
    Mode   Clock     Clock pin
    =====  ========  =================================================================================
-   func   core_clk  ``u_correlator.g_group[0].u_group.g_lane[2].u_lane.shadow[5][30]$_DFF_P_/CLK``
-   func   dfe_clk   ``u_dfe_frontend.g_channel[0].u_halfband.pair_sum[11]$_DFF_P_/CLK``
-   func   ring_clk  ``u_ring_node.mirror_peak[1][25]$_SDFFCE_PN0P_/CLK``
-   shift  scan_clk  ``u_correlator.g_group[2].u_group.g_lane[1].u_lane.shadow[1][24]$_DFF_P_/CLK``
+   func   core_clk  ``u_correlator.u_nco_derotator.slot_first_low$_SDFF_PN0_/CLK``
+   func   dfe_clk   ``u_dfe_frontend.g_channel[3].u_cic.comb_delay1[20]$_SDFFE_PN0P_/CLK``
+   func   ring_clk  ``u_ring_node.ring_out_data[6]$_SDFF_PN0_/CLK``
+   shift  scan_clk  ``u_correlator.g_group[1].u_group.g_lane[0].u_lane.shadow[1][17]$_DFF_P_/CLK``
    =====  ========  =================================================================================
 
 The timing models are written from the functional hand-off SDC with its
@@ -377,7 +424,7 @@ pin, nothing below M6 in the keep-out), lists every port with timing arcs in
 each Liberty view and holds each data port to its own clock, links the
 netlist with the kit's LEF in openroad and compares its ports with the LEF,
 reads each SDC on the netlist and the SPEF with the functional one. On the
-views of run final12 every check passed, for example:
+views of run close12 every check passed, for example:
 
 .. code-block:: text
 
@@ -387,4 +434,4 @@ views of run final12 every check passed, for example:
    READ PASS PLL keep-out (0 to 26.16 um) empty below M6: 0 GDS shapes or cells, 0 LEF obstructions
    READ PASS SS 255 of 256 ports with timing arcs, every data port to its own clock, clock ports with tree paths
    READ PASS func session: netlist linked with the kit's LEF, 256 ports as in the LEF
-   READ PASS netlist 93264 instances, 12 SRAM macros
+   READ PASS netlist 92510 instances, 12 SRAM macros

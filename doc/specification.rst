@@ -569,6 +569,10 @@ the top of the tree, is buffered by the builder, which also puts delay
 buffers at the root so that the branches behind the clock gates arrive with
 the register tree. A hand-placed trunk on M6 and M7 was tried and dropped,
 because the builder then leaves every net driven by a buffer without a tree.
+With the builder's root segment, run close12 has core_clk sinks from
+234.8 to 353.0 ps at SS. Both ends lie on branches (the latest below the
+capture-store gate of pair 0, the earliest on the ungated tree), not on the
+root segment, so a trunk would not change insertion delay or skew.
 
 Each SRAM clock pin is taken off the tree before it is built and is then
 driven by a BUFx8 of its own. The driver's input joins the register tree on
@@ -578,7 +582,10 @@ the level that gives the macro the largest lead over those registers, up to
 port net may not. The driver is placed beside the cell that drives the net
 it joins, so that the BUFx8, not an ICGx1 or a leaf buffer, drives the wire
 to the macro. The lead meets the macro hold time by skew. Where the branch
-gives less, hold buffers make up the rest.
+gives less, hold buffers make up the rest. In run close12 no macro reaches
+15 ps at FF: the capture-store drivers can climb no higher than their gate's
+output, which the builder balances to the leaf level, so a lead there needs
+a second gate for each pair, fed higher up the tree.
 
 The dfe_clk and ring_clk trees are shallower than core_clk's, and the three
 clock ports share no cell. A buffer chain at each of the dfe_clk and ring_clk

@@ -13,7 +13,8 @@ Ernak-MGS runs
 Each run that decided something is listed below, with the stage it reached.
 Timing is at SS in ps, with ideal clocks before the clock tree, estimated
 wires up to global routing and extracted wires after it. TNS is in ns. Hold
-is the worst of mode func at FF and, for run final12, mode shift at SS.
+is the worst of mode func at FF and, for runs final12 and close12, the worst
+of mode shift (SS for final12, FF for close12).
 Area is the standard-cell area after scan replacement, without the macros.
 Overflow and DRC count are given once a run reaches global and detailed
 routing (DRC is the router's count).
@@ -30,6 +31,7 @@ routing (DRC is the router's count).
    cts12          12     cts     -0.67        -0.001    +3.7      --     --      --
    route12        12     droute  -0.113       -0.0001   --        0      22789   --
    final12        12     final   +14.8        0         -61.7     0      0       12,405
+   close12        12     final   +21.4        0         +5.0      0      0       12,325
    =============  =====  ======  ===========  ========  ========  =====  ======  =========
 
 The records below give cause and fix for each. ``signoff.csv`` holds the
@@ -54,3 +56,6 @@ main figures of the last recorded sign-off run, written by ``signoff run
   routing in favour of the fixed tree.
 - *final12* (``final12.rst``): the first routed design and its full
   sign-off run, with the ECO that followed.
+- *close12* (``close12.rst``): the closure run from the revised RTL, with
+  scan port buffers at stitching, root delays and shift-mode hold repair on
+  global-route wires, and the routed-database ECO in the flow.

@@ -10,84 +10,101 @@ dfe_clk and an asynchronous 250 MHz register ring.
 
 ![Routed design](runs/layout.png)
 
-The picture shows the routed block (run final12) on M5 to M7: the power
-straps, the capture store's eight macros on the south edge, the three energy
-macros and the serving-state macro on the north edge, and the PLL keep-out in
-the southwest corner.
+The picture shows the routed block of run close12: the capture store's eight
+macros on the south edge, the three energy macros and the serving-state
+macro on the north edge, the PLL keep-out in the southwest corner, and the
+standard cells shaded by density and coloured by unit. Synthesis flattens
+the design, so only registers keep their unit's name, and the other cells
+take the unit of most of their neighbours on small nets.
 
 ## Status
 
-The design is **not signed off**. It is routed to GDS with no router
-violation, and functional timing passes setup and hold at SS, TT and FF. The
-full `signoff run` on the routed design fails on hold in mode shift (core_clk
-to ring_clk paths and scan_in pins), on unbuffered scan ports and on 14
-registers that synthesis removed or merged. The project's clock report fails
-on core_clk insertion delay and skew, set by the capture-store SRAM clock
-pins at the late end and the energy macros' lead at the early end. Each miss stands in
-`signoff/pending` with its figure.
+The design is **not signed off**. Run close12 rebuilt it from synthesis with
+the revised RTL to GDS, with the routed-database ECO, and the full
+`signoff run` on it fails only where listed below. Functional and shift-mode
+timing, the port buffers, the register-by-register comparison with the RTL,
+crossings, LVS, DRC and IR drop pass. Open are the slew at 56 data pins
+(Liberty's 320 ps limit) and four of the project's own clock targets:
+core_clk insertion delay, skew, clock-tree slew on the capture-store and
+energy branches, and the SRAM clock lead. Each miss stands in
+`signoff/pending` with its figure and cause.
 
-The RTL is frozen at commit eaef1e0; `rtl/` has not changed since. Later RTL
-changes need a reason from a report, a review or a failing test. The outline
-is fixed at 227.52 x 170.64 um (4:3), die_area_um2 = 38,824. It was derived
-for 54% utilization on the specification's definition (54.1%, from the
-placed area of run place12b); for the frozen netlist the floorplan check
-measures 55.0% at the floorplan and 54.4% after placement, within its
-one-point band.
+The RTL changed once since its freeze at commit eaef1e0, at commit 42cec44,
+because the register comparison of run final12 found 14 registers without a
+partner (a ROM that synthesis folded its registers into, and three constant
+bits of each peak word). The outline is fixed at 227.52 x 170.64 um (4:3),
+die_area_um2 = 38,824. It was derived at 54.1% utilization, on the
+specification's definition, from the netlist before the last two RTL changes
+of the freeze. The frozen netlist gave 55.0% at the floorplan, the revised
+RTL gives 54.2%, and the outline stays fixed.
 
-Targets against measured results. The layout figures come from the routed
-database built by the flow of commit 7edc748 (run final12); the sign-off
-figures from `signoff run` on it with the configuration of this commit; the
-bench figures from commit eaef1e0 (RTL unchanged since).
+Targets against measured results. The layout and sign-off figures come from
+run close12, built from synthesis to GDS by the RTL and flow of commit
+0895cd1, and from `signoff run --record` on it with the sign-off
+configuration of commit 42cec44, whose pending rows still carried the misses
+of run final12. The bench figures come from the same run.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Restore, gap end to last word | 140 core cycles | 134 | bench `workload` | met |
 | Window search at LANES = 12 | 24,654 cycles | 23,624 | bench `workload` | met |
-| Window search, locked bound | 17,930 cycles (16-lane value) | 23,624 | bench `workload` | pending, see below |
-| Bench, coverage, mutants | pass, 90%, 85% / 70% | pass; 99.7% / 99.6%; 28 of 30 / 18 of 20 | `signoff` bench, coverage, mutants | met |
+| Bench, coverage, mutants | pass, 90%, 85% / 70% | pass; 99.9% lines, 99.6% branches; 28 of 30 / 19 of 20 | `signoff` bench, coverage, mutants | met |
 | Gate-level bench, synthesized and final netlist | pass | 16 of 16 | `signoff` gatesim | met |
 | Equivalence, synthesized to final netlist | equal | 6 of 6 | `signoff` equiv | met |
-| RTL against final netlist, register by register | all match | outputs equal; 14 of 11,907 registers unmatched | `signoff` rtl | open |
-| Setup and hold, mode func, SS/TT/FF | no violation | met at all three | final12, `signoff` slack | met |
-| Setup, mode shift | no violation | met | final12 | met |
-| Hold, mode shift | no violation | -61.7 ps SS, -33.6 ps FF (core_clk to ring_clk, scan_in) | final12 | open (ECO written) |
-| Port buffers | every port buffered | 19 scan ports not | final12, `signoff` electrical | open (ECO written) |
-| Crossings | all listed and verified | 10 of 10 | `signoff --only crossings` | met |
-| Clock slew at TT | 60 ps | within | `signoff` clocks | met |
-| Insertion delay, core_clk | 350 ps | 388.1 ps SS (capture-store SRAM pin), 231.1 ps FF | `make clock-report` | open |
-| Insertion delay, dfe_clk | 350 ps | 304.9 ps SS | `make clock-report` | met |
-| Skew, core_clk / dfe_clk / ring_clk | 80 ps | 155.3 / 14.2 / 32.2 ps SS; 74.1 / 11.1 / 20.2 ps FF | `make clock-report` | core_clk open |
-| SRAM clock lead at FF | 15 ps or more | 3 of 12 macros | `make clock-report` | open |
-| Hold buffers | under 8% of cell area | 2,082 buffers, 152 um2, 1.23% | `make hold-table` | met |
-| SLVT share | 35% of cells | 19.6% | `make cell-report` | met |
-| Utilization, own definition | 54% at floorplan | 55.0% floorplan, 56.1% routed | floorplan check, cell report | met at floorplan |
+| RTL against final netlist, register by register | all match | 11,847 of 11,853 registers proved, 6 by 64 random runs of 20,000 cycles; outputs, clocks, resets and macro inputs all proved | `signoff` rtl | met |
+| Setup and hold, mode func, SS/TT/FF | no violation | setup +21.4 ps SS; hold +28.0 / +15.7 / +6.2 ps | close12, `signoff` slack | met |
+| Setup and hold, mode shift, SS/TT/FF | no violation | hold +13.8 / +8.9 / +5.0 ps | close12, `signoff` slack | met |
+| Port buffers | every port buffered | all | close12, `signoff` electrical | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | slew: 56 data pins over 320 ps at SS (worst 336 ps), 78 at FF; capacitance met | close12, `signoff` electrical | open |
+| Crossings | all listed and verified | 10 of 10 | `signoff` crossings | met |
+| Clock-pin slew at TT | 60 ps | within | `signoff` clocks | met |
+| Clock-tree slew at every tree pin | 80 ps (SDC) | 138.5 ps SS at the capture-store gate's root buffer; 7 pins over at SS | `make clock-report` | open |
+| Insertion delay, core_clk / dfe_clk | 350 ps | 353.0 / 278.5 ps SS | `make clock-report` | core_clk open |
+| Skew, core_clk / dfe_clk / ring_clk | 80 ps | 118.2 / 29.9 / 20.5 ps SS; 84.0 ps TT and 65.9 ps FF on core_clk | `make clock-report` | core_clk open |
+| SRAM clock lead at FF | 15 ps or more | none of 12 (-41.7 to +9.3 ps) | `make clock-report` | open |
+| dfe_clk and ring_clk mean latency against core_clk, FF | a few ps ahead | dfe_clk 9.2 ps ahead, ring_clk 5.7 ps behind | `make clock-report` | ring_clk short |
+| Hold buffers | under 8% of cell area | 3,471 buffers, 253.4 um2, 2.06% | `make hold-table` | met |
+| Shift-mode hold on chain hops and SRAM inputs, FF | no violation | every chain hop +3.1 ps or more, no hop between trees; every SRAM input +14.8 ps or more | `make shift-risk` | met |
+| SLVT share | 35% of cells | 20.2% | `make cell-report` | met |
+| Utilization, own definition | 54% at floorplan | 54.2% floorplan, 55.9% routed | floorplan check, cell report | met at floorplan |
 | Floorplan and scan rules (keep-out, pins, macros, layers, taps, chains) | pass | pass on the routed database | `make check-floorplan` | met |
 | Scan shift through 16 chains | every chain, exact length | 11,811 flops, pass | `make scan-shift` | met |
 | No unknown control output after reset | four-state | pass (RTL and final netlist) | `make xcheck`, `make xcheck-netlist` | met |
-| Global route overflow, router violations | 0 | 0, 0 | final12 | met |
+| Global route overflow, router violations | 0 | 0, 0 | close12 | met |
 | LVS, routing trace | clean | pass | `signoff` lvs, routing | met |
-| DRC | clean | pass | final12, `signoff` drc | met |
-| Power at the workload, TT | reported | 66.3 mW | `signoff` power | figure |
-| Static IR drop | 3% per rail | 2.05% VDD, 2.80% VSS (bump pads); 4.81% / 5.24% with single feed points | final12, `signoff --only ir` | met |
-| Cells | about 50,000 | 91,567 at synthesis, 93,252 routed | final12 | over, see below |
+| DRC | clean | pass (258 rules) | `signoff` drc | met |
+| Power at the workload, TT | reported | 66.4 mW | `signoff` power | figure |
+| Static IR drop | 3% per rail | 2.07% VDD, 2.81% VSS | `signoff` ir | met |
+| Hand-off views | built and read back | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC of both modes; read PASS | `make views` | met |
+| Cells | about 50,000 | 87,928 at synthesis, 92,498 routed | close12 | over, see below |
 
 LANES is 12. The first synthesis gave 89,363 cells at the planned 16 lanes,
 and every value from 12 to 20 is above 50,000, so the smallest comes nearest.
-The specification's throughput limit follows LANES, while the locked limits
-still carry its 16-lane value, which is listed in `signoff/pending`.
 
-Four mutants of the second draw survive. Two change nothing at the ports
-while the resets meet their minimum lengths (the serving-state restore
-finish term and the reset of the ring node's energy acknowledge), one only
-keeps a lane clock gate open (power), and one is a WRITE_BUSY refusal that
-the ring's frame spacing never lets happen at these clock ratios.
+Mutants: 28 of 30 and 19 of 20 are caught. Survivor 94 (the WRITE_BUSY
+refusal) is killed by a ring sequence that holds core_clk while a write is
+in flight. Survivors 2 (the serving-state restore finish term) and 101 (the
+reset of the ring node's energy acknowledge) change no register or output:
+SBY proves it (`make survivor-proofs`), each with a control task that must
+fail, so they are unreachable at the ports. Survivor 19 (the group 2 lane
+clock-gate enable held on) only keeps a lane clock running while the lanes
+are idle. Every output traced the same over all eight bench runs with it,
+but no proof has been finished, so it is listed as open.
 
-Open work, in order: the routed-database ECO (`make flow-eco`: scan port
-buffers and hold repair in mode shift on extracted wires), which was stopped
-by the machine's memory limit in its first run; SRAM clock drivers placed
-beside their source in the tree stage, so that the capture-store macros stop
-arriving 50 to 106 ps after their registers; a hand-designed core_clk trunk,
-which the tree builder does not accept (run cts12).
+The hold-buffer table by clock pair, mode and corner is in the integration
+notes, section 10. In mode shift at FF the repair took 3,471 buffers in all (253.4 um2, 2.06% of the standard-cell area); 157 of them sit on core_clk to ring_clk paths and 42 to 46 on ring_clk to core_clk paths.
+
+Open work, in order: a second clock gate for each capture-store macro pair,
+fed from higher up the core_clk tree, so that those macros lead their input
+registers and the gate no longer drives a 40 um wire to its gated tree (the
+slew, insertion-delay and skew misses all sit on that branch and on the
+energy macros' drivers); repair of data slew on extracted wires in the ECO,
+since detailed routing lengthened nets of fanout 75 past what global routing
+estimated; and the ring_clk root delay, still 5.7 ps behind core_clk at FF
+after extraction. A hand-designed core_clk trunk would not help these: the
+latest sinks at SS (353.0 ps) are the bank address and enable registers and
+the two macros below the capture-store gate of pair 0, and the earliest
+(234.8 ps) is a derotator register on the ungated tree.
 
 ## Repository
 
@@ -114,21 +131,24 @@ Debian packages it uses and fails if one of the EDA tools is missing.
 ## Commands
 
 The test command is `make ci`, which `.ci/run` calls. It checks the generated
-tables and bench data, runs the lane schedule check and the four-state reset
-check with its self-test, runs `signoff run signoff/ernak_mgs.toml --only
-lock,design,bench,mutants,coverage`, takes the flow through detailed
-placement, holds the placed design to its constraints and supplies
-(`flow-gate`), runs `signoff run --early` on it, and runs the floorplan check
-and its self-test on a deliberately faulty database.
+tables and bench data, runs the lane schedule check, the four-state reset
+check with its self-test and the SBY proofs of two surviving mutants, and
+runs `signoff run signoff/ernak_mgs.toml --only
+lock,design,bench,mutants,coverage`. Beside these, it takes the flow through
+global placement with the scan chains stitched, holds that database to its
+constraints and supplies (`flow-gate`), runs `signoff run --early` on it, and
+runs the floorplan check and its self-test on a deliberately faulty
+database. A clean run took 22 minutes on this machine while a detailed router
+used 12 of its 15 cores.
 
 | Target | Effect |
 |---|---|
 | `make function` | lock, design, bench, mutants and coverage checks |
-| `make flow-final` | synthesis to GDS under `build/flow`; stages whose inputs are unchanged are reused |
-| `make flow-eco` | the routed-database ECO (not yet part of `flow-final`) |
+| `make survivor-proofs` | SBY proofs that surviving mutants 2 and 101 change no output, with controls that must fail |
+| `make flow-final` | synthesis to GDS under `build/flow`, with the routed-database ECO; stages whose inputs are unchanged are reused |
 | `make signoff` | `flow-final`, the full `signoff run`, and every own check with its self-test |
-| `make views` | GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC in `build/views` |
-| `make clock-report`, `hold-table`, `cell-report` | insertion delay and skew, hold-buffer table, utilization and SLVT share |
+| `make views` | GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and the SDC of each mode in `build/views`, each read back once |
+| `make clock-report`, `hold-table`, `shift-risk`, `cell-report` | insertion delay, skew, clock-tree slew and SRAM lead; hold-buffer table; shift-mode hold on chain hops and SRAM inputs; utilization and SLVT share |
 | `make scan-shift`, `xcheck-netlist` | scan shift and four-state reset simulation of the final netlist |
 | `make picture` | `runs/layout.png` from the final DEF |
 
