@@ -198,6 +198,14 @@ route found three slew misses and mended them, while a session on the routed
 database before the ECO, with its extracted wires, read 39 pins over, so the
 routed wires of those nets are longer than the global-route estimate. The
 ECO repairs hold only, and a design repair on extracted wires belongs in it.
+The slew comes from the wire: swapping place7478 to its SLVT twin, in a
+session on the final database, moved its worst load only from 336.4 to
+327.6 ps at SS and from 360.6 to 357.8 ps at FF, so those nets need
+buffering, not a stronger driver.
+
+A run of ``signoff run --only lock,electrical,slack,goals`` with the pending
+rows of this record showed slack passing and electrical open under its
+pending row (goals cannot be judged without the bench in the same run).
 
 .. table:: Worst slack by mode and corner, ps
 
