@@ -91,8 +91,21 @@ clock-gate enable held on) only keeps a lane clock running while the lanes
 are idle. Every output traced the same over all eight bench runs with it,
 but no proof has been finished, so it is listed as open.
 
-The hold-buffer table by clock pair, mode and corner is in the integration
-notes, section 10. In mode shift at FF the repair took 3,471 buffers in all (253.4 um2, 2.06% of the standard-cell area); 157 of them sit on core_clk to ring_clk paths and 42 to 46 on ring_clk to core_clk paths.
+Hold buffers by launch and capture clock are summarized below for mode
+shift at FF (run close12, `make hold-table`). Each buffer is counted once,
+under the worst hold path through it. The whole table, for both modes at SS,
+TT and FF, is in the integration notes, section 10.
+
+| Launch -> capture | Buffers | um2 | Share of cell area |
+|---|---|---|---|
+| core_clk -> core_clk | 2,157 | 157.6 | 1.28% |
+| core_clk -> ring_clk | 157 | 11.5 | 0.09% |
+| dfe_clk -> core_clk | 208 | 15.2 | 0.12% |
+| dfe_clk -> dfe_clk | 66 | 4.8 | 0.04% |
+| ring_clk -> core_clk | 46 | 3.4 | 0.03% |
+| ring_clk -> ring_clk | 19 | 1.4 | 0.01% |
+| input ports -> core_clk, dfe_clk, ring_clk | 472, 319, 27 | 59.6 | 0.48% |
+| total | 3,471 | 253.4 | 2.06% (limit 8%) |
 
 Open work, in order: a second clock gate for each capture-store macro pair,
 fed from higher up the core_clk tree, so that those macros lead their input
