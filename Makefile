@@ -12,7 +12,7 @@ include flow/flow.mk
 
 .PHONY: ci ci-placement test tables model vectors bench function early xcheck xcheck-selftest \
         signoff signoff-run own-checks own-checks-selftest scan-shift xcheck-netlist \
-        clock-report hold-table shift-risk cell-report views picture survivor-proofs
+        clock-report hold-table shift-risk cell-report floorplan-final views picture survivor-proofs
 
 # ------------------------------------------------------------------------------
 # Generated sources and the reference model
@@ -88,8 +88,12 @@ shift-risk: flow-final
 cell-report: flow-final
 	$(OWN_CHECK) scripts/cell_report.tcl
 
-own-checks: scan-shift xcheck-netlist clock-report hold-table shift-risk cell-report
+# The floorplan check of the final database is a prerequisite of its own, so
+# that make -k still runs it when another check fails.
+floorplan-final: flow-final
 	$(MAKE) check-floorplan CHECK_DB=$(FINAL_DB)
+
+own-checks: scan-shift xcheck-netlist clock-report hold-table shift-risk cell-report floorplan-final
 
 own-checks-selftest: flow-final
 	env SELFTEST_DB=$(FINAL_DB) bash scripts/own_checks_selftest.sh
