@@ -151,8 +151,9 @@ lock,design,bench,mutants,coverage`. Beside these, it takes the flow through
 global placement with the scan chains stitched, holds that database to its
 constraints and supplies (`flow-gate`), runs `signoff run --early` on it, and
 runs the floorplan check and its self-test on a deliberately faulty
-database. A clean run took 22 minutes on this machine while a detailed router
-used 12 of its 15 cores.
+database. A clean run of `.ci/run` with an empty HOME took 19 minutes on
+this machine (commit 3a1b322), with a full sign-off run on 8 threads beside
+it.
 
 | Target | Effect |
 |---|---|
