@@ -278,14 +278,29 @@ final database reads as follows.
   outline, against the 8% limit. The table by clock pair, mode and corner
   is in the integration notes.
 
-8 Not run or not checked
+8 Sign-off with the pending rows of this run
+============================================
+
+``make signoff`` then ran as one command on the same routed database, with
+the pending rows of this record (only the GDS merge of the final stage ran
+again). Its sign-off run gave the verdict below.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   OPEN  electrical   7 of 13 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  goals        4 of 4 items passed
+   SIGNOFF OPEN ernak_mgs (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+9 Not run or not checked
 ========================
 
-- `make signoff` did not run as one command: the flow ran as ``make
-  flow-final``, then ``make signoff-run`` (with ``--record``), ``make -k
-  own-checks own-checks-selftest`` and the floorplan check on the final
-  database ran as separate commands on the same database. Concurrent make
-  calls each merged the GDS again (16 s each, before the DRC step read it).
+- The figures of sections 5 and 6 come from ``make signoff-run`` (with
+  ``--record``), ``make -k own-checks own-checks-selftest`` and the
+  floorplan check, run as separate commands on the same database. Concurrent
+  make calls each merged the GDS again (16 s each, before the DRC step read
+  it).
 - The build did not start from an empty build folder: the floorplan stage of
   the new RTL was reused within the same session, and every later stage was
   built in this run.

@@ -27,7 +27,9 @@ crossings, LVS, DRC and IR drop pass. Open are the slew at 56 data pins
 (Liberty's 320 ps limit) and four of the project's own clock targets:
 core_clk insertion delay, skew, clock-tree slew on the capture-store and
 energy branches, and the SRAM clock lead. Each miss stands in
-`signoff/pending` with its figure and cause.
+`signoff/pending` with its figure and cause. With those rows, `make signoff`
+on run close12 ends with `SIGNOFF OPEN ernak_mgs (not signed off): 28
+passed; open: electrical`.
 
 The RTL changed once since its freeze at commit eaef1e0, at commit 42cec44,
 because the register comparison of run final12 found 14 registers without a
