@@ -605,11 +605,13 @@ measured from the late arrivals at the register and SRAM clock pins, with the
 5% OCV derates, by the project's clock report.
 
 The slew at every clock-tree pin is at most 80 ps at SS. Sign-off allows
-60 ps at TT, and the SS output transition of the tree buffers is 1.44 times
-their TT value across the Liberty table (BUFx8, SLVT), which gives 86 ps. Both
-constraint files set 80 ps with ``set_max_transition -clock_path``, and the
-clock report reads the slew at every pin of the trees at each corner and
-mode.
+60 ps at TT. The SS output transition of the SLVT tree buffers is 1.23 to
+1.48 times their TT value across the Liberty tables, 1.44 at most for the
+BUFx8, which gives 86 ps. The tree is built at SS, where one limit must serve
+every buffer, so 80 ps is set: it keeps a pin driven by a BUFx12, whose mean
+ratio is 1.35, at 59 ps at TT. Both constraint files set it with
+``set_max_transition -clock_path``, and the clock report reads the slew at
+every pin of the trees at each corner and mode.
 
 12 Test
 =======

@@ -116,6 +116,13 @@ export MAX_ROUTING_LAYER    = M7
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/supply_connect.tcl
 
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/repair_limits.tcl
+export PRE_RESIZE_TCL         = $(FLOW_DIR)/repair_limits.tcl
+
+# Design repair works to 80% of Liberty's 320 ps input slew, because routed
+# wires came out longer than the placement and global-route estimates.
+export SLEW_MARGIN            = 20
+
 export PLACE_DENSITY          = 0.66
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -152,6 +159,7 @@ export SETUP_SLACK_MARGIN = 0
 # Global route
 # ------------------------------------------------------------------------------
 
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/repair_limits.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 
 # Hold in mode shift is repaired again on global-route wires, GRT_SHIFT_HOLD_MARGIN
@@ -165,3 +173,7 @@ export GRT_SHIFT_HOLD_MARGIN = 12
 # Extraction in the ECO read shift-mode hold within 4 ps of sign-off, so a
 # small margin serves there.
 export ECO_HOLD_MARGIN = 3
+
+# Detailed routing after the ECO changes the repaired nets only a little, so
+# data slew is repaired to 90% of the limit there.
+export ECO_SLEW_MARGIN = 10

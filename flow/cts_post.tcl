@@ -54,6 +54,47 @@ proc output_arrival { net which } {
 }
 
 # ------------------------------------------------------------------------------
+# core_clk root segment
+# ------------------------------------------------------------------------------
+
+# The builder drives its root buffers straight from the southwest pin, over
+# some 160 um, and their inputs read 84 to 87 ps of slew at SS on the
+# placement estimate. The segment gets a BUFx16f every 50 um, inserted from
+# the root end back to the pin.
+set trunk_pitch 50.0
+set core_bterm  [$block findBTerm core_clk]
+set core_net    [$core_bterm getNet]
+set pin_box     [[lindex [$core_bterm getBPins] 0] getBBox]
+set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu }]
+set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu }]
+set core  [$block getCoreArea]
+set pin_x [expr { min(max($pin_x, [$core xMin] / double($dbu) + 3.0), [$core xMax] / double($dbu) - 3.0) }]
+set pin_y [expr { min(max($pin_y, [$core yMin] / double($dbu) + 3.0), [$core yMax] / double($dbu) - 3.0) }]
+set load_x 0.0
+set load_y 0.0
+set loads  0
+foreach iterm [$core_net getITerms] {
+  lassign [$iterm getAvgXY] found x y
+  set load_x [expr { $load_x + $x / double($dbu) }]
+  set load_y [expr { $load_y + $y / double($dbu) }]
+  incr loads
+}
+set load_x [expr { $load_x / $loads }]
+set load_y [expr { $load_y / $loads }]
+set trunk_length [expr { abs($load_x - $pin_x) + abs($load_y - $pin_y) }]
+set trunk_count  [expr { int(floor($trunk_length / $trunk_pitch)) }]
+for { set index $trunk_count } { $index >= 1 } { incr index -1 } {
+  set fraction [expr { double($index) / ($trunk_count + 1) }]
+  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -net [[$core_bterm getNet] getName] \
+    -location [list [expr { $pin_x + $fraction * ($load_x - $pin_x) }] \
+                    [expr { $pin_y + $fraction * ($load_y - $pin_y) }]] \
+    -buffer_name core_clk_root_$index -net_name core_clk_root_$index
+}
+utl::info FLW 925 [format "core_clk root segment: %.0f um from the pin to %d loads, %d buffers added." \
+  $trunk_length $loads $trunk_count]
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # SRAM clock pins on the register tree
 # ------------------------------------------------------------------------------
 
@@ -91,17 +132,28 @@ proc input_registers { inst } {
 # Each macro gets a clock driver of its own, because a macro pin hung straight
 # on the tree stretched a leaf net across the array and arrived 50 to 65 ps
 # after its registers. The driver stands beside the cell that drives its
-# input net, so that its strong output, not a leaf buffer or a clock gate,
-# carries the wire to the macro. A driver placed at the macro left an ICGx1
-# driving that wire with over 200 ps of slew. The driver's input starts on
-# the leaf net of the nearest register that drives one of the macro's inputs
-# and climbs that register's branch, one level a round, until the macro leads
-# the mean arrival of its input registers on the same tree by 15 ps at the
-# fast corner. The lead meets the macro hold time by skew, not by buffers on
-# some 80 inputs a macro. A gated tree's own root, the clock gate output, may
-# be taken; the port net may not.
-# The driver goes just east of the cell that drives the net, inside the
-# core; detailed placement legalizes it afterwards.
+# input net, so that its strong output carries the long wire, and a repeater
+# beside the macro's clk pin drives the pin itself, which keeps every SRAM
+# clock net short (energy macro 2's pin read 107 ps of slew at FF at the end
+# of a long wire). The macro should lead the mean arrival of its input
+# registers on the same tree by 15 ps at the fast corner, which meets its
+# hold time by skew, not by buffers on some 80 inputs a macro.
+#
+# Ungated macros: the driver's input starts on the leaf net of the nearest
+# register that drives one of the macro's inputs and climbs that register's
+# branch, one level a round, until the lead is reached.
+#
+# Capture-store macros: their registers sit below the pair's clock gate, and
+# the tree builder balances the gate output to the leaf level, so a driver on
+# that branch could not lead. The pair gets a second clock gate with the same
+# enable and test enable, whose clock input climbs the core_clk tree from the
+# first gate's clock net. Its output carries only the two macro drivers.
+#
+# The climb aims lead_floor ahead at the tree stage, 7 ps over the 15 ps
+# floor, because the longer routed wires shifted the leads of run close12.
+# The port net is never taken. New cells go just east of the cell that drives
+# the net they join, or beside the macro pin; detailed placement legalizes
+# them afterwards.
 proc place_beside_source { block inst net } {
   set core   [$block getCoreArea]
   set source [driver_iterm $net]
@@ -112,76 +164,193 @@ proc place_beside_source { block inst net } {
   $inst setPlacementStatus PLACED
 }
 
-set lead_floor   15.0
-set driver_cell  BUFx8_ASAP7_75t_SL
-set sram_branch  [dict create]
-set sram_level   [dict create]
-set sram_source  [dict create]
-set sram_driver  [dict create]
+# The repeater goes outside the macro edge nearest the pin.
+proc place_at_pin { block inst iterm } {
+  set core  [$block getCoreArea]
+  set macro [[$iterm getInst] getBBox]
+  set width [[$inst getMaster] getWidth]
+  lassign [$iterm getAvgXY] found x y
+  if { $x - [$macro xMin] < [$macro xMax] - $x } {
+    set x [expr { [$macro xMin] - 2 * $width }]
+  } else {
+    set x [expr { [$macro xMax] + $width }]
+  }
+  set x [expr { int(min(max($x, [$core xMin]), [$core xMax] - $width)) }]
+  set y [expr { int(min(max($y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])) }]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Nets of the tree above a net, through buffers, short of the port net
+proc tree_nets_above { block net } {
+  set nets {}
+  while { $net != "NULL" && [llength $nets] < 16 } {
+    if { [llength [$net getBTerms]] > 0 } {
+      break
+    }
+    lappend nets $net
+    set driver [driver_iterm $net]
+    if { $driver == "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]] } {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $nets
+}
+
+proc flat_name { name } {
+  return [string map {. _ \\ {} [ _ ] {}} $name]
+}
+
+set lead_floor    22.0
+set driver_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+set gate_master   [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+
+# A climber is the cell whose input moves up the tree: the clone gate of a
+# capture pair, or the driver of an ungated macro.
+set climbers      [dict create]
+set sram_source   [dict create]
+set sram_climber  [dict create]
 
 foreach entry $::sram_clock_sources {
   lassign $entry inst_name source_name
   set inst   [$block findInst $inst_name]
   set source [$block findNet $source_name]
+  set base   [flat_name $inst_name]
+  set source_driver [driver_iterm $source]
+  set gated [expr { $source_driver != "NULL" && [regexp {^ICG} [[[$source_driver getInst] getMaster] getName]] }]
 
-  set best_path {}
-  set best_distance 1e30
-  lassign [[$inst findITerm clk] getAvgXY] found macro_x macro_y
-  foreach iterm [input_registers $inst] {
-    set path {}
-    set net [$iterm getNet]
-    while { $net != $source && [llength $path] < 16 } {
-      set driver [driver_iterm $net]
-      if { $driver == "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]] } {
-        break
+  if { $gated } {
+    set gate  [$source_driver getInst]
+    set clone_name [flat_name [$gate getName]]_sram_gate
+    if { ![dict exists $climbers $clone_name] } {
+      set clone [odb::dbInst_create $block $gate_master $clone_name]
+      foreach pin_name {ENA SE CLK} {
+        [$clone findITerm $pin_name] connect [[$gate findITerm $pin_name] getNet]
       }
-      lappend path $net
-      set net [[[$driver getInst] findITerm A] getNet]
+      set clone_net [odb::dbNet_create $block ${clone_name}_clock]
+      $clone_net setSigType CLOCK
+      [$clone findITerm GCLK] connect $clone_net
+      set path [tree_nets_above $block [[$gate findITerm CLK] getNet]]
+      place_beside_source $block $clone [lindex $path 0]
+      dict set climbers $clone_name [dict create path $path level 0 macros {} drivers {}]
     }
-    if { $net != $source } {
+    set climber $clone_name
+    set driver_input [[[$block findInst $clone_name] findITerm GCLK] getNet]
+  } else {
+    set best_path {}
+    set best_distance 1e30
+    lassign [[$inst findITerm clk] getAvgXY] found macro_x macro_y
+    foreach iterm [input_registers $inst] {
+      set path  [tree_nets_above $block [$iterm getNet]]
+      set index [lsearch -exact $path $source]
+      if { $index >= 0 } {
+        set path [lrange $path 0 [expr { $index - 1 }]]
+      } elseif { [llength $path] > 0 } {
+        set top_driver [driver_iterm [lindex $path end]]
+        if { $top_driver == "NULL" || [[[$top_driver getInst] findITerm A] getNet] != $source } {
+          continue
+        }
+      }
+      if { [llength $path] == 0 } {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr { abs($x - $macro_x) + abs($y - $macro_y) }]
+      if { $distance < $best_distance } {
+        set best_distance $distance
+        set best_path $path
+      }
+    }
+    if { [llength $best_path] == 0 } {
+      utl::warn FLW 920 "$inst_name: no buffered input register under $source_name;\
+        clock pin left on the source net."
+      [$inst findITerm clk] connect $source
       continue
     }
-    set driver [driver_iterm $source]
-    if { $driver != "NULL" && [regexp {^ICG} [[[$driver getInst] getMaster] getName]] } {
-      lappend path $source
-    }
-    if { [llength $path] == 0 } {
-      continue
-    }
-    lassign [$iterm getAvgXY] found x y
-    set distance [expr { abs($x - $macro_x) + abs($y - $macro_y) }]
-    if { $distance < $best_distance } {
-      set best_distance $distance
-      set best_path $path
-    }
+    set climber ${base}_clock_driver
+    dict set climbers $climber [dict create path $best_path level 0 macros {} drivers {}]
+    set driver_input [lindex $best_path 0]
   }
-  if { [llength $best_path] == 0 } {
-    utl::warn FLW 920 "$inst_name: no buffered input register under $source_name;\
-      clock pin left on the source net."
-    [$inst findITerm clk] connect $source
-    continue
-  }
-  set base [string map {. _} $inst_name]
-  set driver_inst [odb::dbInst_create $block [[ord::get_db] findMaster $driver_cell] ${base}_clock_driver]
-  set clock_net [odb::dbNet_create $block ${base}_clock]
-  $clock_net setSigType CLOCK
-  [$driver_inst findITerm Y] connect $clock_net
-  [$inst findITerm clk] connect $clock_net
-  [$driver_inst findITerm A] connect [lindex $best_path 0]
-  place_beside_source $block $driver_inst [lindex $best_path 0]
 
-  dict set sram_branch $inst_name [lrange $best_path 0 3]
-  dict set sram_level  $inst_name 0
-  dict set sram_source $inst_name $source_name
-  dict set sram_driver $inst_name [$driver_inst getName]
+  # Driver beside its source, repeater beside the macro pin
+  set driver [odb::dbInst_create $block $driver_master ${base}_clock_driver]
+  set long_net [odb::dbNet_create $block ${base}_clock_long]
+  $long_net setSigType CLOCK
+  [$driver findITerm A] connect $driver_input
+  [$driver findITerm Y] connect $long_net
+  place_beside_source $block $driver $driver_input
+
+  set repeater [odb::dbInst_create $block $driver_master ${base}_clock_repeater]
+  set pin_net [odb::dbNet_create $block ${base}_clock]
+  $pin_net setSigType CLOCK
+  [$repeater findITerm A] connect $long_net
+  [$repeater findITerm Y] connect $pin_net
+  [$inst findITerm clk] connect $pin_net
+  place_at_pin $block $repeater [$inst findITerm clk]
+
+  set record [dict get $climbers $climber]
+  dict lappend record macros $inst_name
+  dict lappend record drivers [$driver getName]
+  dict set climbers $climber $record
+  dict set sram_source  $inst_name $source_name
+  dict set sram_climber $inst_name $climber
 }
 
-proc move_driver { block driver_name net } {
-  set driver [$block findInst $driver_name]
-  set input  [$driver findITerm A]
+# A driver high up the tree can stand far from its macro: the state RAM's
+# stood 160 um away, with 120 ps of slew at its repeater. A long wire gets a
+# repeater every repeater_pitch, inserted from the macro end back to the
+# driver. The chain is built again whenever the driver moves, so that the
+# climb reads the lead with it.
+set ::repeater_pitch 45.0
+
+proc chain_repeaters { block inst_name } {
+  set dbu  [$block getDbUnitsPerMicron]
+  set base [flat_name $inst_name]
+  for { set index 1 } { [set old [$block findInst ${base}_clock_repeater_$index]] != "NULL" } { incr index } {
+    set input_net  [[$old findITerm A] getNet]
+    set output_net [[$old findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+      if { [$iterm getInst] != $old } {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    odb::dbInst_destroy $old
+    odb::dbNet_destroy $output_net
+  }
+
+  set driver   [$block findInst ${base}_clock_driver]
+  set repeater [$block findInst ${base}_clock_repeater]
+  lassign [$driver getLocation] x0 y0
+  lassign [$repeater getLocation] x1 y1
+  set length [expr { (abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu) }]
+  set count  [expr { max(int(ceil($length / $::repeater_pitch)) - 1, 0) }]
+  for { set index $count } { $index >= 1 } { incr index -1 } {
+    set fraction [expr { double($index) / ($count + 1) }]
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -net ${base}_clock_long \
+      -location [list [expr { ($x0 + $fraction * ($x1 - $x0)) / double($dbu) }] \
+                      [expr { ($y0 + $fraction * ($y1 - $y0)) / double($dbu) }]] \
+      -buffer_name ${base}_clock_repeater_$index -net_name ${base}_clock_long_$index
+  }
+  return [list $length $count]
+}
+
+# Moves a climber's input to a net and its cells beside that net's driver
+proc move_climber { block name climber net } {
+  set cell  [$block findInst $name]
+  set input [$cell findITerm [expr { [string match *_sram_gate $name] ? "CLK" : "A" }]]
   $input disconnect
   $input connect $net
-  place_beside_source $block $driver $net
+  place_beside_source $block $cell $net
+  if { [string match *_sram_gate $name] } {
+    foreach driver_name [dict get $climber drivers] {
+      place_beside_source $block [$block findInst $driver_name] [[$cell findITerm GCLK] getNet]
+    }
+  }
+  foreach inst_name [dict get $climber macros] {
+    chain_repeaters $block $inst_name
+  }
 }
 
 # Whether a register's clock pin hangs below the net, through buffers
@@ -219,22 +388,39 @@ proc sram_lead { inst source which } {
   return [expr { [mean_of $values] - [early_arrival $clock_pin] }]
 }
 
-set sram_leads [dict create]
-for { set round 0 } { $round < 4 } { incr round } {
+# The lead of a climber is that of its worst macro.
+proc climber_lead { block climber sram_source which } {
+  set leads {}
+  foreach inst_name [dict get $climber macros] {
+    lappend leads [sram_lead [$block findInst $inst_name] \
+      [$block findNet [dict get $sram_source $inst_name]] $which]
+  }
+  return [tcl::mathfunc::min {*}$leads]
+}
+
+dict for {name climber} $climbers {
+  foreach inst_name [dict get $climber macros] {
+    chain_repeaters $block $inst_name
+  }
+}
+
+set climber_leads [dict create]
+set climber_slow  [dict create]
+for { set round 0 } { $round < 8 } { incr round } {
   estimate_parasitics -placement
   set moved 0
-  dict for {inst_name path} $sram_branch {
-    set inst   [$block findInst $inst_name]
-    set level  [dict get $sram_level $inst_name]
-    set source [$block findNet [dict get $sram_source $inst_name]]
-    set lead   [sram_lead $inst $source early]
-    dict lappend sram_leads $inst_name $lead
+  dict for {name climber} $climbers {
+    set level [dict get $climber level]
+    set path  [dict get $climber path]
+    set lead  [climber_lead $block $climber $sram_source early]
+    dict set climber_leads $name $level $lead
+    dict set climber_slow  $name $level [climber_lead $block $climber $sram_source late]
     if { $lead >= $lead_floor || $level + 1 >= [llength $path] } {
       continue
     }
     incr level
-    dict set sram_level $inst_name $level
-    move_driver $block [dict get $sram_driver $inst_name] [lindex $path $level]
+    dict set climbers $name level $level
+    move_climber $block $name $climber [lindex $path $level]
     incr moved
   }
   if { $moved == 0 } {
@@ -242,31 +428,71 @@ for { set round 0 } { $round < 4 } { incr round } {
   }
 }
 
+dict for {name climber} $climbers {
+  if { ![dict exists $climber_leads $name [dict get $climber level]] } {
+    estimate_parasitics -placement
+    dict set climber_leads $name [dict get $climber level] \
+      [climber_lead $block $climber $sram_source early]
+    dict set climber_slow $name [dict get $climber level] \
+      [climber_lead $block $climber $sram_source late]
+  }
+}
+
 # A higher net does not always lead by more, since its wire to the driver can
-# be long. A macro that never reached the floor returns to the level that gave
-# the largest lead.
-dict for {inst_name leads} $sram_leads {
-  if { [lindex $leads end] >= $lead_floor } {
+# be long. A climber that never reached the floor returns to the level that
+# gave the largest lead.
+dict for {name leads} $climber_leads {
+  set climber [dict get $climbers $name]
+  if { [dict get $leads [dict get $climber level]] >= $lead_floor } {
     continue
   }
   set best 0
-  for { set level 1 } { $level < [llength $leads] } { incr level } {
-    if { [lindex $leads $level] > [lindex $leads $best] } {
+  dict for {level lead} $leads {
+    if { $lead > [dict get $leads $best] } {
       set best $level
     }
   }
-  move_driver $block [dict get $sram_driver $inst_name] [lindex [dict get $sram_branch $inst_name] $best]
+  dict set climbers $name level $best
+  move_climber $block $name $climber [lindex [dict get $climber path] $best]
+}
+
+# Near the root one level can add 30 ps of lead, and a macro that leads by
+# far more than asked becomes the tree's earliest sink and widens the skew.
+# A climber over lead_ceiling at SS steps back one level when that level
+# still gives the 15 ps floor at FF.
+set lead_ceiling 50.0
+dict for {name climber} $climbers {
+  set level [dict get $climber level]
+  if { $level == 0 || [dict get $climber_slow $name $level] <= $lead_ceiling } {
+    continue
+  }
+  set lower [expr { $level - 1 }]
+  if { ![dict exists $climber_leads $name $lower] || [dict get $climber_leads $name $lower] < 15.0 } {
+    continue
+  }
+  dict set climbers $name level $lower
+  move_climber $block $name $climber [lindex [dict get $climber path] $lower]
 }
 estimate_parasitics -placement
 
-dict for {inst_name path} $sram_branch {
-  set inst [$block findInst $inst_name]
-  set source [$block findNet [dict get $sram_source $inst_name]]
-  set driver [$block findInst [dict get $sram_driver $inst_name]]
-  utl::info FLW 921 [format "%-40s from %-44s lead %5.1f ps slow, %5.1f ps fast" \
-    $inst_name [[[$driver findITerm A] getNet] getName] \
-    [sram_lead $inst $source late] [sram_lead $inst $source early]]
+estimate_parasitics -placement
+
+dict for {name climber} $climbers {
+  set net [lindex [dict get $climber path] [dict get $climber level]]
+  foreach inst_name [dict get $climber macros] {
+    set inst   [$block findInst $inst_name]
+    set source [$block findNet [dict get $sram_source $inst_name]]
+    set base [flat_name $inst_name]
+    set repeaters 0
+    while { [$block findInst ${base}_clock_repeater_[expr { $repeaters + 1 }]] != "NULL" } {
+      incr repeaters
+    }
+    utl::info FLW 921 [format "%-34s level %d on %-36s %d repeaters, lead %5.1f ps slow, %5.1f ps fast" \
+      $inst_name [dict get $climber level] [$net getName] $repeaters \
+      [sram_lead $inst $source late] [sram_lead $inst $source early]]
+  }
 }
+
 
 # ------------------------------------------------------------------------------
 # Root delays of dfe_clk and ring_clk

@@ -1,15 +1,15 @@
 # ==============================================================================
 # eco.tcl
-# Routed-database ECO: scan port buffers and shift hold
+# Routed-database ECO: scan ports, data slew and shift hold
 # ==============================================================================
 
 # The last repair of the flow, on extracted wires: a buffer for any scan port
-# that meets a flop with none, and hold in mode shift, where the trees of the
-# three clock ports meet with no common path. Stitching buffers the scan ports
-# and global routing repairs shift hold with a margin, so this stage usually
-# finds nothing and writes the database unchanged. Otherwise only the new
-# cells move, global routing is updated for the nets whose pins changed, and
-# detailed routing runs again from the guides.
+# that meets a flop with none, design repair for data pins over the input
+# slew limit, and hold in mode shift, where the trees of the three clock
+# ports meet with no common path. When none of these is found the database is
+# written unchanged. Otherwise only new and resized cells move, global
+# routing is updated for the nets whose pins changed, and detailed routing
+# runs again from the guides.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -32,6 +32,7 @@ set ::clock_tree_built 1
 source $::env(SHIFT_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FLOW_DIR)/repair_limits.tcl
 
 # Pins of every signal net, with the places of their cells
 proc net_pins { block } {
@@ -79,13 +80,39 @@ proc bare_scan_ports { block } {
   return $bare
 }
 
+# Data pins over Liberty's input slew limit, as {pin slew} pairs. Clock pins
+# carry the SDC's 80 ps clock-path limit and are the tree's concern, not
+# design repair's, so only limits above 100 ps are read.
+proc data_slew_violations { } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set found {}
+  foreach line [split $report "\n"] {
+    if { ![string match "*VIOLATED*" $line] } {
+      continue
+    }
+    if { ![regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> pin limit slew slack] } {
+      utl::error FLW 977 "Unread slew report line: $line"
+    }
+    if { $limit > 100.0 } {
+      lappend found [list $pin $slew]
+    }
+  }
+  return $found
+}
+
 set hold_before [worst_slack -min]
 set bare_ports  [bare_scan_ports $block]
-utl::info FLW 973 [format "Extracted shift-mode hold slack %.1f ps, %d bare scan ports." \
-  $hold_before [llength $bare_ports]]
+set slew_before [data_slew_violations]
+utl::info FLW 973 [format "Extracted shift-mode hold slack %.1f ps, %d bare scan ports,\
+  %d data pins over the slew limit." $hold_before [llength $bare_ports] [llength $slew_before]]
+foreach entry [lrange [lsort -real -decreasing -index 1 $slew_before] 0 19] {
+  utl::info FLW 975 [format "Slew %s ps at %s" [lindex $entry 1] [lindex $entry 0]]
+}
 report_worst_slack -min
 report_worst_slack -max
-if { $hold_before >= 0 && [llength $bare_ports] == 0 } {
+if { $hold_before >= 0 && [llength $bare_ports] == 0 && [llength $slew_before] == 0 } {
   utl::info FLW 974 "Nothing to repair: the routed database is written unchanged."
   write_db $::env(RESULTS_DIR)/5_4_eco.odb
   exit
@@ -146,11 +173,26 @@ utl::info FLW 970 "Added $added scan port buffers."
 global_connect
 
 # ------------------------------------------------------------------------------
+# Data slew
+# ------------------------------------------------------------------------------
+
+# Resized cells may grow, so they are left free to move with the new ones.
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+if { [llength $slew_before] > 0 } {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+}
+
+# ------------------------------------------------------------------------------
 # Hold in mode shift
 # ------------------------------------------------------------------------------
 
 foreach inst [$block getInsts] {
-  if { [dict exists $fixed_status [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
+  set name [$inst getName]
+  if { [dict exists $fixed_status $name] && [$inst getPlacementStatus] eq "PLACED"
+       && [dict get $masters $name] eq [[$inst getMaster] getName] } {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -167,6 +209,9 @@ check_placement -verbose
 global_connect
 report_worst_slack -min
 report_worst_slack -max
+set slew_after [data_slew_violations]
+utl::info FLW 976 [format "Data pins over the slew limit: %d before, %d after repair (estimate for new wires)." \
+  [llength $slew_before] [llength $slew_after]]
 
 # ------------------------------------------------------------------------------
 # Incremental routing

@@ -12,15 +12,15 @@
 # ring_clk and core_clk to dfe_clk hold paths of mode shift over the
 # synchronizer paths the other way.
 #
-# Global-route wires do not match extraction either: the fast-corner means of
-# the routed design read the ring_clk tree 12.5 ps and the dfe_clk tree
-# 10.7 ps further behind core_clk after extraction than on global-route wires.
-# Part of the ring_clk figure came from a BUFx2 driving the wire to the tree
-# root, which is now a BUFx12f, so 8 ps are allowed for both.
+# Global-route wires do not match extraction either. Against core_clk's mean
+# at the fast corner, run close12 read the ring_clk tree 8.9 ps ahead on
+# global-route wires and 5.7 ps behind once extracted, a shift of 14.6 ps,
+# and the dfe_clk tree 16.8 ps ahead and then 9.1 ps ahead, a shift of
+# 7.7 ps. Each tree is allowed its own shift, rounded up.
 set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]
 set root_lead  5.0
-set extraction_allowance 8.0
+set extraction_allowance [dict create dfe_clk 8.0 ring_clk 15.0]
 
 proc grt_mean_arrival { clock_name which } {
   set values {}
@@ -82,7 +82,7 @@ utl::info FLW 960 [format "core_clk mean latency on global-route wires: %.1f ps 
 
 foreach clock_name {dfe_clk ring_clk} {
   set bterm  [$block findBTerm $clock_name]
-  set target [expr { $core_fast - $root_lead - $extraction_allowance }]
+  set target [expr { $core_fast - $root_lead - [dict get $extraction_allowance $clock_name] }]
   set mean   [grt_mean_arrival $clock_name arrival_min_rise]
   utl::info FLW 961 [format "%s before: %.1f ps fast (target %.1f), %.1f ps slow." \
     $clock_name $mean $target [grt_mean_arrival $clock_name arrival_max_rise]]

@@ -30,7 +30,7 @@ inputs_of() {
     synth)      echo rtl/*.sv constraints/func.sdc flow/config.mk flow/flow.mk ;;
     floorplan)  echo flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/tapcell.tcl \
                      flow/pdn.tcl flow/scan_swap.tcl flow/parasitics.tcl ;;
-    place)      echo flow/scan_stitch.tcl flow/supply_connect.tcl ;;
+    place)      echo flow/scan_stitch.tcl flow/supply_connect.tcl flow/repair_limits.tcl ;;
     cts)        echo flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl ;;
     shift_hold) echo flow/shift_hold.tcl constraints/shift.sdc ;;
     grt)        echo flow/grt_post.tcl flow/grt_shift.tcl ;;

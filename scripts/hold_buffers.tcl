@@ -29,7 +29,7 @@ set area_limit_pct 8.0
 set origins {
   hold      {^hold[0-9]+$}
   port      {^(input|output)[0-9]+$|_port_buffer$}
-  clock     {^(clkbuf_|clkload[0-9]|delaybuf_)|_clock_driver$|_clk_root_(grt_)?[0-9]+$}
+  clock     {^(clkbuf_|clkload[0-9]|delaybuf_)|_clock_(driver|repeater(_[0-9]+)?)$|_clk_root_(grt_)?[0-9]+$}
   setup     {^(rebuffer|split|clone)[0-9]+$}
   design    {^(place|wire|max_cap|max_length|load_slew|fanout)[0-9]+$}
   synthesis {^_[0-9]+_$}
