@@ -108,9 +108,14 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_MK_DIR)/eco
 flow-eco: flow-route $(FLOW_RESULTS)/5_4_eco.odb
 	bash $(FLOW_MK_DIR)/stage_key.sh store eco
 
+# The final stage is a make of its own, started after the ECO, so that it reads
+# the dates that the ECO left. The lock makes a concurrent call wait and then
+# find the GDS up to date, instead of merging it a second time.
 flow-final: flow-eco
-	$(ORFS) finish
+	flock $(FLOW_WORK)/final.lock $(MAKE) --no-print-directory -f $(FLOW_MK_DIR)/flow.mk flow-final-files
 	bash $(FLOW_MK_DIR)/stage_key.sh store final
+
+include $(FLOW_MK_DIR)/finish.mk
 
 flow-redo-synth:
 	$(ORFS) clean_synth synth

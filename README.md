@@ -169,3 +169,12 @@ it.
 | `make picture` | `runs/layout.png` from the final DEF |
 
 `build/` holds every generated result and is not committed.
+
+Each flow stage stores a hash of the files that it and the stages before it
+read (`flow/stage_key.sh`). A stage whose hash still matches, and whose
+database is not older than the one it reads, is reused. Its saved results are
+given newer dates only where they are older than its input files. The final
+stage (fill, final report, GDS merge) is a set of file rules in
+`flow/finish.mk`. The GDS is therefore merged again only when the routed
+database, the flow configuration or a stage key has changed, and not on every
+call of `flow-final` or of a target that depends on it.
