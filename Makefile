@@ -12,7 +12,8 @@ include flow/flow.mk
 
 .PHONY: ci ci-placement test tables model vectors bench function early xcheck xcheck-selftest \
         signoff signoff-run own-checks own-checks-selftest scan-shift xcheck-netlist \
-        clock-report hold-table shift-risk cell-report floorplan-final views picture survivor-proofs
+        clock-report hold-table shift-risk cell-report floorplan-final views picture survivor-proofs \
+        lane-gates lane-gates-selftest
 
 # ------------------------------------------------------------------------------
 # Generated sources and the reference model
@@ -35,6 +36,14 @@ xcheck:
 
 xcheck-selftest:
 	bash scripts/xcheck_reset.sh --selftest
+
+# Lane clock-gate enables against the search state, and the check with the
+# group 2 enable tied on
+lane-gates:
+	bash scripts/lane_gates.sh
+
+lane-gates-selftest:
+	bash scripts/lane_gates.sh --selftest
 
 # SBY proofs that two surviving mutants change no output
 survivor-proofs:
@@ -139,7 +148,7 @@ signoff:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-test: tables vectors model xcheck xcheck-selftest survivor-proofs function
+test: tables vectors model xcheck xcheck-selftest lane-gates lane-gates-selftest survivor-proofs function
 
 # Sign-off groups beside the flow
 ci:

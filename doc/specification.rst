@@ -342,6 +342,17 @@ produce an energy write or a peak-list entry. No read leaves the window
 (sample 511 is the last, and hypothesis 255 needs samples up to 510), so
 reads of samples above 511 are not made.
 
+The lanes are clocked in groups of four, counted from lane 0, and each group
+has its own clock gate. The correlator is busy from the cycle after a
+window's search start to the cycle in which the last result of the window
+leaves the shadow bank, or until an abort or a core reset ends the search.
+The enable of every group's gate is high in exactly the core_clk cycles in
+which the correlator is busy or the synchronized core reset is asserted. In
+every other cycle it must be low, so the gates close between windows and
+stay open through the passes and slots of one window. Masked lanes of a last
+pass share their group's gate. In mode shift each gate passes its clock
+through its test enable.
+
 6.4 Energies
 ------------
 

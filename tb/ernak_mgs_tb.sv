@@ -242,11 +242,26 @@ module ernak_mgs_tb;
   bit          fresh_pending;
   longint      last_restore_cycles;
 
+  // Lane clock gates
+  localparam int LANE_GROUPS = (LANES + GROUP_LANES - 1) / GROUP_LANES;
+
+  bit          lane_gates_attached = 1'b0;
+  bit          lane_gates_synced   = 1'b0;
+  bit          model_busy          = 1'b0;
+  longint      closed_gate_checks  = 0;
+  longint      open_gate_checks    = 0;
+
   // ==========================================================================
   // Reporting
   // ==========================================================================
 
   task automatic finish_run();
+    if (lane_gates_attached) begin
+      note($sformatf("lane clock gates: %0d closed and %0d open group cycles checked",
+                     closed_gate_checks, open_gate_checks));
+      check(closed_gate_checks > 0 && open_gate_checks > 0,
+            "lane clock gates: the run did not check both states");
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -280,6 +295,40 @@ module ernak_mgs_tb;
       finish_run();
     end
   end
+
+  // ==========================================================================
+  // Lane clock gates
+  // ==========================================================================
+
+  // This bench does not reach inside the design. The lane gate bench wraps it,
+  // sets lane_gates_attached and calls this at every core_clk probe with the
+  // gate enables and search events. Checks start once the core reset has
+  // been seen, because the busy flag is unknown before it.
+  function automatic void check_lane_gates(logic [LANE_GROUPS-1:0] enable, logic core_reset,
+                                           logic start, logic abort, logic done);
+    bit expected_open;
+
+    if (core_reset === 1'b1) begin
+      lane_gates_synced = 1'b1;
+    end
+    if (!lane_gates_synced) begin
+      return;
+    end
+
+    expected_open = lane_gates_open(core_reset, model_busy, done);
+    for (int g = 0; g < LANE_GROUPS; g++) begin
+      if (expected_open) begin
+        open_gate_checks++;
+      end else begin
+        closed_gate_checks++;
+      end
+      if (enable[g] !== expected_open) begin
+        fail($sformatf("lane group %0d clock gate enable %b, expected %b (busy %b, core reset %b)",
+                       g, enable[g], expected_open, model_busy && !done, core_reset));
+      end
+    end
+    model_busy = busy_after_edge(model_busy, core_reset, start, abort, done);
+  endfunction
 
   // ==========================================================================
   // Clocks

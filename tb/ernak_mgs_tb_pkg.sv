@@ -297,4 +297,30 @@ package ernak_mgs_tb_pkg;
     return word;
   endfunction
 
+  // --------------------------------------------------------------------------
+  // Lane clock gates
+  // --------------------------------------------------------------------------
+
+  localparam int GROUP_LANES = 4;
+
+  // The correlator is busy from the cycle after a search start to the cycle
+  // of the window's last result. stream_done comes one cycle after that
+  // result, so the busy flag below is one cycle late and done masks it.
+  function automatic bit lane_gates_open(bit core_reset, bit busy, bit done);
+    return core_reset || (busy && !done);
+  endfunction
+
+  function automatic bit busy_after_edge(bit busy, bit core_reset, bit start, bit abort, bit done);
+    if (core_reset || abort) begin
+      return 1'b0;
+    end
+    if (start) begin
+      return 1'b1;
+    end
+    if (done) begin
+      return 1'b0;
+    end
+    return busy;
+  endfunction
+
 endpackage
