@@ -57,41 +57,61 @@ proc output_arrival { net which } {
 # core_clk root segment
 # ------------------------------------------------------------------------------
 
-# The builder drives its root buffers straight from the southwest pin, over
-# some 160 um, and their inputs read 84 to 87 ps of slew at SS on the
-# placement estimate. The segment gets a BUFx16f every 50 um, inserted from
-# the root end back to the pin.
+# The builder's root segment runs from the southwest pin through a
+# long-wire buffer to its two root buffers near the middle of the block,
+# and the last net, some 110 um from a BUFx12f, gave the root
+# buffers 84 to 88 ps of slew at SS on the placement estimate. The segment is
+# followed from the pin through single-load buffers to the first net that
+# fans out, and that net gets a BUFx16f every 50 um, inserted from the root
+# end back to its driver.
 set trunk_pitch 50.0
 set core_bterm  [$block findBTerm core_clk]
-set core_net    [$core_bterm getNet]
-set pin_box     [[lindex [$core_bterm getBPins] 0] getBBox]
-set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu }]
-set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu }]
-set core  [$block getCoreArea]
-set pin_x [expr { min(max($pin_x, [$core xMin] / double($dbu) + 3.0), [$core xMax] / double($dbu) - 3.0) }]
-set pin_y [expr { min(max($pin_y, [$core yMin] / double($dbu) + 3.0), [$core yMax] / double($dbu) - 3.0) }]
+set trunk_net   [$core_bterm getNet]
+while { 1 } {
+  set loads [list]
+  foreach iterm [$trunk_net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  set first_load [lindex $loads 0]
+  if { [llength $loads] != 1 || ![regexp {^BUF} [[[$first_load getInst] getMaster] getName]] } {
+    break
+  }
+  set trunk_net [[[$first_load getInst] findITerm Y] getNet]
+}
+
+set trunk_driver [driver_iterm $trunk_net]
+if { $trunk_driver == "NULL" } {
+  set pin_box [[lindex [$core_bterm getBPins] 0] getBBox]
+  set start_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu }]
+  set start_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu }]
+} else {
+  lassign [$trunk_driver getAvgXY] found start_x start_y
+  set start_x [expr { $start_x / double($dbu) }]
+  set start_y [expr { $start_y / double($dbu) }]
+}
 set load_x 0.0
 set load_y 0.0
-set loads  0
-foreach iterm [$core_net getITerms] {
+foreach iterm $loads {
   lassign [$iterm getAvgXY] found x y
   set load_x [expr { $load_x + $x / double($dbu) }]
   set load_y [expr { $load_y + $y / double($dbu) }]
-  incr loads
 }
-set load_x [expr { $load_x / $loads }]
-set load_y [expr { $load_y / $loads }]
-set trunk_length [expr { abs($load_x - $pin_x) + abs($load_y - $pin_y) }]
+set load_x [expr { $load_x / [llength $loads] }]
+set load_y [expr { $load_y / [llength $loads] }]
+set trunk_length [expr { abs($load_x - $start_x) + abs($load_y - $start_y) }]
 set trunk_count  [expr { int(floor($trunk_length / $trunk_pitch)) }]
+set trunk_name   [$trunk_net getName]
 for { set index $trunk_count } { $index >= 1 } { incr index -1 } {
   set fraction [expr { double($index) / ($trunk_count + 1) }]
-  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -net [[$core_bterm getNet] getName] \
-    -location [list [expr { $pin_x + $fraction * ($load_x - $pin_x) }] \
-                    [expr { $pin_y + $fraction * ($load_y - $pin_y) }]] \
+  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -net $trunk_name \
+    -location [list [expr { $start_x + $fraction * ($load_x - $start_x) }] \
+                    [expr { $start_y + $fraction * ($load_y - $start_y) }]] \
     -buffer_name core_clk_root_$index -net_name core_clk_root_$index
 }
-utl::info FLW 925 [format "core_clk root segment: %.0f um from the pin to %d loads, %d buffers added." \
-  $trunk_length $loads $trunk_count]
+utl::info FLW 925 [format "core_clk root segment: net %s, %.0f um from its driver to %d loads,\
+  %d buffers added." $trunk_name $trunk_length [llength $loads] $trunk_count]
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
@@ -299,9 +319,8 @@ foreach entry $::sram_clock_sources {
 
 # A driver high up the tree can stand far from its macro: the state RAM's
 # stood 160 um away, with 120 ps of slew at its repeater. A long wire gets a
-# repeater every repeater_pitch, inserted from the macro end back to the
-# driver. The chain is built again whenever the driver moves, so that the
-# climb reads the lead with it.
+# repeater every repeater_pitch. The chain is built again whenever the
+# driver moves, so that the climb reads the lead with it.
 set ::repeater_pitch 45.0
 
 proc chain_repeaters { block inst_name } {
@@ -326,13 +345,22 @@ proc chain_repeaters { block inst_name } {
   lassign [$repeater getLocation] x1 y1
   set length [expr { (abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu) }]
   set count  [expr { max(int(ceil($length / $::repeater_pitch)) - 1, 0) }]
-  for { set index $count } { $index >= 1 } { incr index -1 } {
+  set master [$driver getMaster]
+  set net    [$block findNet ${base}_clock_long]
+  for { set index 1 } { $index <= $count } { incr index } {
     set fraction [expr { double($index) / ($count + 1) }]
-    insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -net ${base}_clock_long \
-      -location [list [expr { ($x0 + $fraction * ($x1 - $x0)) / double($dbu) }] \
-                      [expr { ($y0 + $fraction * ($y1 - $y0)) / double($dbu) }]] \
-      -buffer_name ${base}_clock_repeater_$index -net_name ${base}_clock_long_$index
+    set cell [odb::dbInst_create $block $master ${base}_clock_repeater_$index]
+    $cell setLocation [expr { int($x0 + $fraction * ($x1 - $x0)) }] [expr { int($y0 + $fraction * ($y1 - $y0)) }]
+    $cell setPlacementStatus PLACED
+    set next [odb::dbNet_create $block ${base}_clock_long_$index]
+    $next setSigType CLOCK
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $next
+    set net $next
   }
+  set input [$repeater findITerm A]
+  $input disconnect
+  $input connect $net
   return [list $length $count]
 }
 

@@ -106,8 +106,9 @@ if { [catch { source $sdc_file } message] } {
 # Parasitics
 # ------------------------------------------------------------------------------
 
-# Without a SPEF the wires are estimated from placement with the flow's own
-# layer and clock RC, which also sets the flow's macro check derates.
+# Without a SPEF the wires are estimated with the flow's own layer and clock
+# RC, which also sets the flow's macro check derates. CHECK_ESTIMATE is
+# placement or global_route; the second needs a database with global routes.
 if { $check_spef ne "" } {
   if { ![file readable $check_spef] } {
     own_abort $own_tag "SPEF $check_spef is not readable"
@@ -118,8 +119,18 @@ if { $check_spef ne "" } {
   set ::env(PLATFORM_DIR) $platform_dir
   set ::env(MACRO_DERATE) [own_setting MACRO_DERATE 1.10]
   source flow/parasitics.tcl
-  estimate_parasitics -placement
-  set parasitics_source "estimated from placement (flow/parasitics.tcl)"
+  set check_estimate [own_setting CHECK_ESTIMATE placement]
+  if { $check_estimate eq "placement" } {
+    estimate_parasitics -placement
+  } elseif { $check_estimate eq "global_route" } {
+    if { ![grt::have_routes] } {
+      own_abort $own_tag "CHECK_ESTIMATE is global_route, but $check_db holds no global routes"
+    }
+    estimate_parasitics -global_routing
+  } else {
+    own_abort $own_tag "CHECK_ESTIMATE is $check_estimate, expected placement or global_route"
+  }
+  set parasitics_source "estimated from $check_estimate (flow/parasitics.tcl)"
 }
 
 # Arrivals are read vertex by vertex below, so the full search runs first.
