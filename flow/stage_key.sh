@@ -10,9 +10,9 @@
 # still matches and the first database of the stage is not older than the
 # one that it reads. The saved results of such a stage are touched only where
 # they are older than its inputs, or when a stage before was touched, so make
-# reuses them. The first stage that fails either test, and everything after
-# it, is left to make to rebuild, so a database that was built again is never
-# hidden. A key file is written only when the hash changes, so its date can
+# reuses them. The saved results of the first stage that fails either test,
+# and of everything after it, are dated back so that make rebuilds them, and
+# a database that was built again is never hidden. A key file is written only when the hash changes, so its date can
 # serve as a prerequisite.
 #
 #   stage_key.sh store STAGE
@@ -117,10 +117,12 @@ case ${1:-} in
     # Stages that can be reused, judged on the dates found
     reusable=()
     verdict=
+    first_rebuilt=
     for stage in "${STAGES[@]}"; do
       key_file=$RESULTS/$stage.key
       if [ ! -f "$key_file" ] || [ "$(cat "$key_file")" != "$(key_of "$stage")" ]; then
         verdict="stage_key: $stage and later stages are rebuilt"
+        first_rebuilt=$stage
         break
       fi
       link=($(link_of "$stage"))
@@ -128,6 +130,7 @@ case ${1:-} in
         if [ ! -f "$RESULTS/${link[0]}" ] || [ ! -f "$RESULTS/${link[1]}" ] ||
            [[ "$(times_of "$RESULTS/${link[1]}")" < "$(times_of "$RESULTS/${link[0]}")" ]]; then
           verdict="stage_key: ${link[1]} is missing or older than ${link[0]}, so $stage and later stages are rebuilt"
+          first_rebuilt=$stage
           break
         fi
       fi
@@ -151,7 +154,20 @@ case ${1:-} in
       renewed=1
       echo "stage_key: $stage reused, dates renewed"
     done
-    [ -z "$verdict" ] || echo "$verdict"
+    [ -n "$verdict" ] || exit 0
+    echo "$verdict"
+
+    # ORFS takes no hook script as a prerequisite, so a stage whose key
+    # changed would look up to date to make. Its saved results, and those of
+    # every later stage, are dated back to the epoch, so make rebuilds them.
+    aging=0
+    for stage in "${STAGES[@]}"; do
+      [ "$stage" = "$first_rebuilt" ] && aging=1
+      [ $aging = 1 ] || continue
+      for file in $(outputs_of "$stage"); do
+        [ ! -e "$file" ] || touch -d @0 "$file"
+      done
+    done
     ;;
   *)
     echo "usage: stage_key.sh store STAGE | refresh" >&2
