@@ -62,9 +62,12 @@ proc output_arrival { net which } {
 # and the last net, some 110 um from a BUFx12f, gave the root
 # buffers 84 to 88 ps of slew at SS on the placement estimate. The segment is
 # followed from the pin through single-load buffers to the first net that
-# fans out, and that net gets a BUFx16f every 50 um, inserted from the root
-# end back to its driver.
-set trunk_pitch 50.0
+# fans out, and that net gets a BUFx16f every 60 um, inserted from the root
+# end back to its driver. Each buffer adds about 12 ps at SS to every sink
+# of all three trees, since the dfe_clk and ring_clk chains follow core_clk:
+# two, at 50 um, brought their slew to 69 ps but put the dfe_clk tree at
+# 355 ps.
+set trunk_pitch 60.0
 set core_bterm  [$block findBTerm core_clk]
 set trunk_net   [$core_bterm getNet]
 while { 1 } {
