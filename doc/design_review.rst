@@ -122,12 +122,13 @@ until that run exists.
          TT and FF (+13.8, +8.9, +5.0 ps), with 157 hold buffers on
          core_clk to ring_clk paths and 46 the other way, 3,471 in all
          (2.06% of the standard-cell area); the table by clock pair, mode
-         and corner is in the integration notes
-   R13   open: no macro leads its input registers by 15 ps at FF in run
-         close12 (capture store -41.7 to -18.5 ps, energy +1.3 to +9.3 ps,
-         state -11.1 ps); every macro input meets hold at FF in both modes
-         with hold buffers (worst +14.8 ps); the capture store needs a
-         second gate per pair fed higher up the core_clk tree
+         and corner is in the integration notes; in run close13, with an
+         allowance for each tree, they lead it by 7.2 and 15.7 ps at FF
+   R13   closed by run close13: each capture-store pair has a second
+         clock gate fed high on the core_clk tree, and every macro leads
+         the registers that drive its inputs by 21.7 to 37.2 ps at FF and
+         25.5 to 49.4 ps at SS on extracted wires (own clock report), while
+         core_clk skew is 63.2 ps at SS, 53.5 ps at TT and 48.8 ps at FF
    R14   floorplan check: every row segment has a tap within 30 um
    S1    bench run ``resets`` passes (restore within 140 cycles)
    S2    bench run ``collisions`` passes (INVALIDATED)

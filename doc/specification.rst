@@ -575,28 +575,51 @@ and 2 mW for the 128x64, and the static drop is at most 3% per rail.
 
 The trees are built by the tree builder with SLVT buffers (BUFx4, BUFx8 and
 BUFx12, BUFx16f at the roots), and clock wires are estimated on M5. The
-core_clk tree starts at the southwest pin. Its root segment, from the pin to
-the top of the tree, is buffered by the builder, which also puts delay
-buffers at the root so that the branches behind the clock gates arrive with
-the register tree. A hand-placed trunk on M6 and M7 was tried and dropped,
-because the builder then leaves every net driven by a buffer without a tree.
-With the builder's root segment, run close12 has core_clk sinks from
-234.8 to 353.0 ps at SS. Both ends lie on branches (the latest below the
-capture-store gate of pair 0, the earliest on the ungated tree), not on the
-root segment, so a trunk would not change insertion delay or skew.
+builder also puts delay buffers at the root so that the branches behind the
+clock gates arrive with the register tree.
+
+Before the tree is built, every clock gate is moved to the centre of the
+register clock pins that it drives and becomes an ICGx4 (SLVT). The tree
+builder puts a gated tree's root buffer among its sinks, so the gate then
+drives a short net. In run close12 placement had left the ICGx1 of capture
+pair 0 beside its macros, 40 um from its gated root, which read 138.5 ps of
+slew at SS and made that pair's registers the latest sinks of core_clk.
+
+The core_clk tree starts at the southwest pin. Its root segment runs from
+the pin through a long-wire buffer (BUFx12f) that repair places on the way,
+and then about 110 um to the builder's two root buffers near the middle of
+the block. That last net gave the two root buffers 84 to 88 ps of slew at SS
+on the tree-stage estimate, so the tree stage adds a BUFx16f on it every
+60 um, one in this block. Two (every 50 um) brought the slew to 69 ps but
+added about 25 ps of insertion delay to all three trees, since the dfe_clk
+and ring_clk chains follow core_clk, and put dfe_clk at 355 ps on the same
+estimate. With the builder's root segment and that buffer, run close13 has
+core_clk sinks from 222.4 to 285.6 ps at SS on extracted wires (skew
+63.2 ps), and no clock-tree pin reads more than 52.9 ps of slew at SS, so
+the root segment meets both targets. A hand-placed trunk on M6 and M7 was
+tried and dropped, because the builder then leaves every net driven by a
+buffer without a tree, and none is needed.
 
 Each SRAM clock pin is taken off the tree before it is built and is then
-driven by a BUFx8 of its own. The driver's input joins the register tree on
-the branch of the nearest register that drives one of the macro's inputs, at
-the level that gives the macro the largest lead over those registers, up to
-15 ps at FF. A gated tree's own root (the clock gate output) may be used, the
-port net may not. The driver is placed beside the cell that drives the net
-it joins, so that the BUFx8, not an ICGx1 or a leaf buffer, drives the wire
-to the macro. The lead meets the macro hold time by skew. Where the branch
-gives less, hold buffers make up the rest. In run close12 no macro reaches
-15 ps at FF: the capture-store drivers can climb no higher than their gate's
-output, which the builder balances to the leaf level, so a lead there needs
-a second gate for each pair, fed higher up the tree.
+driven by a BUFx8 of its own, placed beside the cell that drives the tree net
+it joins, with a second BUFx8 beside the macro's clk pin and one more every
+45 um between them, so that no SRAM clock net is long. The driver of an
+ungated macro (energy, serving state) joins the register tree on the branch
+of the nearest register that drives one of the macro's inputs and climbs that
+branch one level at a time until the macro leads the mean arrival of those
+registers by 22 ps at FF on the estimate, 7 ps over the 15 ps floor for the
+later change on routed wires. The repeater chain is rebuilt at each step, so
+the lead is judged with it. A macro over 50 ps ahead at SS steps back one
+level where that level still gives 15 ps at FF, so that the macros do not
+become the tree's earliest sinks by much. The port net is never taken.
+
+The capture-store macros sit behind their pair's clock gate, whose output the
+builder balances to the leaf level of the register tree, so a driver on that
+branch cannot lead. Each pair therefore has a second ICGx4 with the same
+enable and test enable, whose output carries only the pair's two macro
+drivers. Its clock input climbs the core_clk tree from the first gate's
+clock net in the same way. The lead meets the macro hold time by skew. Where
+a branch gives less, hold buffers make up the rest.
 
 The dfe_clk and ring_clk trees are shallower than core_clk's, and the three
 clock ports share no cell. A buffer chain at each of the dfe_clk and ring_clk
@@ -604,11 +627,11 @@ roots sets the tree's mean latency at FF a few ps ahead of core_clk's, so
 that the many core_clk to dfe_clk and core_clk to ring_clk paths of mode
 shift meet hold without buffers. The chain is a BUFx12f next to the tree,
 which drives the wire from the pin, and BUFx2 cells at the pin. The tree
-stage sets it on the placement estimate, and global routing sets it again
-on its own wires, aiming 5 ps ahead plus 8 ps for the further lag that
-extraction showed against global-route wires in run final12 (12.5 ps on
-ring_clk and 10.7 ps on dfe_clk, part of it from a BUFx2 that then drove the
-wire to the ring_clk tree).
+stage sets it on the placement estimate, and global routing sets it again on
+its own wires, aiming 5 ps ahead plus an allowance for the further shift
+that extraction showed against global-route wires in run close12: 15 ps for
+ring_clk (8.9 ps ahead on global-route wires, 5.7 ps behind once extracted)
+and 8 ps for dfe_clk (16.8 ps ahead, then 9.1 ps ahead).
 
 Insertion delay is at most 350 ps on core_clk and dfe_clk, and skew at most
 80 ps within each domain, at every corner and in both modes. Both are
@@ -643,7 +666,11 @@ The flow repairs hold with the functional constraints after the tree and then
 again with the shift constraints, because ORFS reads one SDC a session. Hold
 in mode shift is repaired once more on global-route wires with a 12 ps
 margin, and the routed-database ECO repairs what extraction still shows,
-with a 3 ps margin. Each scan port has a buffer of its own, which the
+with a 3 ps margin. The same ECO repairs any data pin that extraction reads
+over Liberty's 320 ps input slew, to 90% of it. Design repair in placement
+and global routing works to 80% of that limit and splits every net over 24
+loads, because timing-driven placement had buffered control nets to 75 to
+107 loads whose routed wires broke it. Each scan port has a buffer of its own, which the
 stitching script adds, because port buffering runs before the chains exist.
 
 13 Units

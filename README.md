@@ -10,7 +10,7 @@ dfe_clk and an asynchronous 250 MHz register ring.
 
 ![Routed design](runs/layout.png)
 
-The picture shows the routed block of run close12: the capture store's eight
+The picture shows the routed block of run close13: the capture store's eight
 macros on the south edge, the three energy macros and the serving-state
 macro on the north edge, the PLL keep-out in the southwest corner, and the
 standard cells shaded by density and coloured by unit. Synthesis flattens
@@ -19,17 +19,17 @@ take the unit of most of their neighbours on small nets.
 
 ## Status
 
-The design is **not signed off**. Run close12 rebuilt it from synthesis with
-the revised RTL to GDS, with the routed-database ECO, and the full
-`signoff run` on it fails only where listed below. Functional and shift-mode
-timing, the port buffers, the register-by-register comparison with the RTL,
-crossings, LVS, DRC and IR drop pass. Open are the slew at 56 data pins
-(Liberty's 320 ps limit) and four of the project's own clock targets:
-core_clk insertion delay, skew, clock-tree slew on the capture-store and
-energy branches, and the SRAM clock lead. Each miss stands in
-`signoff/pending` with its figure and cause. With those rows, `make signoff`
-on run close12 ends with `SIGNOFF OPEN ernak_mgs (not signed off): 28
-passed; open: electrical`.
+The design is **not signed off**: no single `make signoff` has yet ended
+with SIGNOFF PASS. Run close13 rebuilt it from synthesis to GDS, with the
+routed-database ECO, by the flow of commit 6744a38. On its database
+every own check passes, including the core_clk insertion delay (285.6 ps at
+SS), skew (63.2 ps), clock-tree slew (52.9 ps) and the SRAM clock lead
+(21.7 ps or more at FF on all 12 macros), and the full `signoff run` fails
+only on its own bookkeeping: the pending row for data slew, which the run
+asks to remove because nothing fails under it any longer. With that row
+removed, `signoff/pending` is empty, and the electrical group was run again
+alone: `PASS electrical 13 of 13 items passed`. One `make signoff` of the whole flow with the empty
+pending list, which is also the release run, has not been made.
 
 The RTL changed once since its freeze at commit eaef1e0, at commit 42cec44,
 because the register comparison of run final12 found 14 registers without a
@@ -40,45 +40,46 @@ specification's definition, from the netlist before the last two RTL changes
 of the freeze. The frozen netlist gave 55.0% at the floorplan, the revised
 RTL gives 54.2%, and the outline stays fixed.
 
-Targets against measured results. The layout and sign-off figures come from
-run close12, built from synthesis to GDS by the RTL and flow of commit
-0895cd1, and from `signoff run --record` on it with the sign-off
-configuration of commit 42cec44, whose pending rows still carried the misses
-of run final12. The bench figures come from the same run.
+Targets against measured results. The layout, sign-off and own-check
+figures come from run close13, built from synthesis to GDS by the RTL of
+commit 42cec44 and the flow of commit 6744a38, from `signoff run` on it
+with the pending rows of run close12 (commit fc14bbb), and from the own
+checks of `make -k own-checks own-checks-selftest` on the same database.
+The bench figures come from the same sign-off run.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Restore, gap end to last word | 140 core cycles | 134 | bench `workload` | met |
 | Window search at LANES = 12 | 24,654 cycles | 23,624 | bench `workload` | met |
-| Bench, coverage, mutants | pass, 90%, 85% / 70% | pass; 99.9% lines, 99.6% branches; 28 of 30 / 19 of 20 | `signoff` bench, coverage, mutants | met |
-| Gate-level bench, synthesized and final netlist | pass | 16 of 16 | `signoff` gatesim | met |
-| Equivalence, synthesized to final netlist | equal | 6 of 6 | `signoff` equiv | met |
-| RTL against final netlist, register by register | all match | 11,847 of 11,853 registers proved, 6 by 64 random runs of 20,000 cycles; outputs, clocks, resets and macro inputs all proved | `signoff` rtl | met |
-| Setup and hold, mode func, SS/TT/FF | no violation | setup +21.4 ps SS; hold +28.0 / +15.7 / +6.2 ps | close12, `signoff` slack | met |
-| Setup and hold, mode shift, SS/TT/FF | no violation | hold +13.8 / +8.9 / +5.0 ps | close12, `signoff` slack | met |
-| Port buffers | every port buffered | all | close12, `signoff` electrical | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | slew: 56 data pins over 320 ps at SS (worst 336 ps), 78 at FF; capacitance met | close12, `signoff` electrical | open |
-| Crossings | all listed and verified | 10 of 10 | `signoff` crossings | met |
-| Clock-pin slew at TT | 60 ps | within | `signoff` clocks | met |
-| Clock-tree slew at every tree pin | 80 ps (SDC) | 138.5 ps SS at the capture-store gate's root buffer; 7 pins over at SS | `make clock-report` | open |
-| Insertion delay, core_clk / dfe_clk | 350 ps | 353.0 / 278.5 ps SS | `make clock-report` | core_clk open |
-| Skew, core_clk / dfe_clk / ring_clk | 80 ps | 118.2 / 29.9 / 20.5 ps SS; 84.0 ps TT and 65.9 ps FF on core_clk | `make clock-report` | core_clk open |
-| SRAM clock lead at FF | 15 ps or more | none of 12 (-41.7 to +9.3 ps) | `make clock-report` | open |
-| dfe_clk and ring_clk mean latency against core_clk, FF | a few ps ahead | dfe_clk 9.2 ps ahead, ring_clk 5.7 ps behind | `make clock-report` | ring_clk short |
-| Hold buffers | under 8% of cell area | 3,471 buffers, 253.4 um2, 2.06% | `make hold-table` | met |
-| Shift-mode hold on chain hops and SRAM inputs, FF | no violation | every chain hop +3.1 ps or more, no hop between trees; every SRAM input +14.8 ps or more | `make shift-risk` | met |
-| SLVT share | 35% of cells | 20.2% | `make cell-report` | met |
-| Utilization, own definition | 54% at floorplan | 54.2% floorplan, 55.9% routed | floorplan check, cell report | met at floorplan |
-| Floorplan and scan rules (keep-out, pins, macros, layers, taps, chains) | pass | pass on the routed database | `make check-floorplan` | met |
-| Scan shift through 16 chains | every chain, exact length | 11,811 flops, pass | `make scan-shift` | met |
-| No unknown control output after reset | four-state | pass (RTL and final netlist) | `make xcheck`, `make xcheck-netlist` | met |
-| Global route overflow, router violations | 0 | 0, 0 | close12 | met |
-| LVS, routing trace | clean | pass | `signoff` lvs, routing | met |
-| DRC | clean | pass (258 rules) | `signoff` drc | met |
-| Power at the workload, TT | reported | 66.4 mW | `signoff` power | figure |
-| Static IR drop | 3% per rail | 2.07% VDD, 2.81% VSS | `signoff` ir | met |
-| Hand-off views | built and read back | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC of both modes; read PASS | `make views` | met |
-| Cells | about 50,000 | 87,928 at synthesis, 92,498 routed | close12 | over, see below |
+| Bench, coverage, mutants | pass, 90%, 85% / 70% | pass; 99.9% lines, 99.6% branches; 28 of 30 / 19 of 20 | close13, `signoff` bench, coverage, mutants | met |
+| Gate-level bench, synthesized and final netlist | pass | 16 of 16 | close13, `signoff` gatesim | met |
+| Equivalence, synthesized to final netlist | equal | 6 of 6 | close13, `signoff` equiv | met |
+| RTL against final netlist, register by register | all match | 11,851 of 11,857 registers proved, 6 by 64 random runs of 20,000 cycles; outputs, clocks, resets and macro inputs all proved | close13, `signoff` rtl | met |
+| Setup and hold, mode func, SS/TT/FF | no violation | setup +20.1 ps SS; hold +30.1 / +16.9 / +5.2 ps | close13, `signoff` slack | met |
+| Setup and hold, mode shift, SS/TT/FF | no violation | hold +5.1 / +5.0 / +2.2 ps | close13, `signoff` slack | met |
+| Port buffers | every port buffered | all | close13, `signoff` electrical | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | no pin over; the worst data pin read 322.0 ps on extracted wires before the ECO repaired it | close13, `signoff` electrical | met |
+| Crossings | all listed and verified | 10 of 10 | close13, `signoff` crossings | met |
+| Clock-pin slew at TT | 60 ps | within | close13, `signoff` clocks | met |
+| Clock-tree slew at every tree pin | 80 ps (SDC) | 52.9 / 48.6 / 48.1 ps SS / TT / FF | close13, `make clock-report` | met |
+| Insertion delay, core_clk / dfe_clk | 350 ps | 285.6 / 271.9 ps SS | close13, `make clock-report` | met |
+| Skew, core_clk / dfe_clk / ring_clk | 80 ps | 63.2 / 13.1 / 17.8 ps SS; core_clk 53.5 ps TT and 48.8 ps FF | close13, `make clock-report` | met |
+| SRAM clock lead at FF | 15 ps or more | all 12, 21.7 to 37.2 ps | close13, `make clock-report` | met |
+| dfe_clk and ring_clk mean latency against core_clk, FF | a few ps ahead | dfe_clk 7.2 ps ahead, ring_clk 15.7 ps ahead | close13, `make clock-report` | met |
+| Hold buffers | under 8% of cell area | 1,635 buffers, 119.2 um2, 0.97% | close13, `make hold-table` | met |
+| Shift-mode hold on chain hops and SRAM inputs, FF | no violation | every chain hop +7.2 ps or more, no hop between trees; every SRAM input +11.9 ps or more | close13, `make shift-risk` | met |
+| SLVT share | 35% of cells | 20.5% | close13, `make cell-report` | met |
+| Utilization, own definition | 54% at floorplan | 54.2% floorplan, 55.7% routed | close13, floorplan check, cell report | met at floorplan |
+| Floorplan and scan rules (keep-out, pins, macros, layers, taps, chains) | pass | pass on the routed database | close13, `make check-floorplan` | met |
+| Scan shift through 16 chains | every chain, exact length | 11,811 flops, pass | close13, `make scan-shift` | met |
+| No unknown control output after reset | four-state | pass (RTL and final netlist) | close13, `make xcheck`, `make xcheck-netlist` | met |
+| Global route overflow, router violations | 0 | 0, 0 | close13 | met |
+| LVS, routing trace | clean | pass | close13, `signoff` lvs, routing | met |
+| DRC | clean | pass (258 rules) | close13, `signoff` drc | met |
+| Power at the workload, TT | reported | 66.4 mW | close13, `signoff` power | figure |
+| Static IR drop | 3% per rail | 2.06% VDD, 2.80% VSS | close13, `signoff` ir | met |
+| Hand-off views | built and read back | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC of both modes; read PASS | close12, `make views`; not rebuilt for close13 | open for close13 |
+| Cells | about 50,000 | 87,928 at synthesis, 91,801 routed | close13 | over, see below |
 
 LANES is 12. The first synthesis gave 89,363 cells at the planned 16 lanes,
 and every value from 12 to 20 is above 50,000, so the smallest comes nearest.
@@ -102,32 +103,28 @@ mutant check runs only the sign-off bench, so it still counts 19 as a
 survivor, and no proof of it has been finished.
 
 Hold buffers by launch and capture clock are summarized below for mode
-shift at FF (run close12, `make hold-table`). Each buffer is counted once,
-under the worst hold path through it. The whole table, for both modes at SS,
-TT and FF, is in the integration notes, section 10.
+shift at FF (run close13, `make hold-table`). Each buffer is counted once,
+under the worst hold path through it. The table of run close12, for both
+modes at SS, TT and FF, is in the integration notes, section 10. Run close13
+needs fewer than half of its 3,471 buffers, mainly because the SRAM clock
+lead now meets the macro input hold by skew.
 
 | Launch -> capture | Buffers | um2 | Share of cell area |
 |---|---|---|---|
-| core_clk -> core_clk | 2,157 | 157.6 | 1.28% |
-| core_clk -> ring_clk | 157 | 11.5 | 0.09% |
-| dfe_clk -> core_clk | 208 | 15.2 | 0.12% |
-| dfe_clk -> dfe_clk | 66 | 4.8 | 0.04% |
-| ring_clk -> core_clk | 46 | 3.4 | 0.03% |
-| ring_clk -> ring_clk | 19 | 1.4 | 0.01% |
-| input ports -> core_clk, dfe_clk, ring_clk | 472, 319, 27 | 59.6 | 0.48% |
-| total | 3,471 | 253.4 | 2.06% (limit 8%) |
+| core_clk -> core_clk | 639 | 46.6 | 0.38% |
+| core_clk -> ring_clk | 12 | 0.9 | 0.01% |
+| dfe_clk -> core_clk | 196 | 14.3 | 0.12% |
+| dfe_clk -> dfe_clk | 74 | 5.4 | 0.04% |
+| ring_clk -> core_clk | 122 | 8.9 | 0.07% |
+| ring_clk -> ring_clk | 3 | 0.2 | 0.00% |
+| input ports -> core_clk, dfe_clk, ring_clk | 298, 259, 32 | 42.9 | 0.35% |
+| total | 1,635 | 119.2 | 0.97% (limit 8%) |
 
-Open work, in order: a second clock gate for each capture-store macro pair,
-fed from higher up the core_clk tree, so that those macros lead their input
-registers and the gate no longer drives a 40 um wire to its gated tree (the
-slew, insertion-delay and skew misses all sit on that branch and on the
-energy macros' drivers); repair of data slew on extracted wires in the ECO,
-since detailed routing lengthened nets of fanout 75 past what global routing
-estimated; and the ring_clk root delay, still 5.7 ps behind core_clk at FF
-after extraction. A hand-designed core_clk trunk would not help these: the
-latest sinks at SS (353.0 ps) are the bank address and enable registers and
-the two macros below the capture-store gate of pair 0, and the earliest
-(234.8 ps) is a derotator register on the ungated tree.
+Open work: one `make signoff` from a clean checkout with the empty pending
+list, then `signoff run --release` on its database, the hand-off views and
+the integration notes from it. The views and the integration notes still
+describe run close12. Survivor 19 has a test of its own but no proof, and
+the sign-off mutant check still counts it.
 
 ## Repository
 
@@ -185,7 +182,10 @@ threads), so the CI time has not been measured with them.
 Each flow stage stores a hash of the files that it and the stages before it
 read (`flow/stage_key.sh`). A stage whose hash still matches, and whose
 database is not older than the one it reads, is reused. Its saved results are
-given newer dates only where they are older than its input files. The final
+given newer dates only where they are older than its input files. The saved
+results of the first stage that fails either test, and of every later stage,
+are dated back to the epoch, because ORFS takes no hook script as a
+prerequisite and would otherwise find an edited stage up to date. The final
 stage (fill, final report, GDS merge) is a set of file rules in
 `flow/finish.mk`. The GDS is therefore merged again only when the routed
 database, the flow configuration or a stage key has changed, and not on every
