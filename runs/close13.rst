@@ -271,16 +271,36 @@ The worst scan-chain hop at FF holds by +7.2 ps and the worst SRAM input by
 +11.9 ps, against +3.1 and +14.8 ps in run close12. The SRAM inputs now
 meet hold by the lead with fewer buffers, so their worst margin is smaller.
 
-9 Not run or not checked
-========================
+9 make signoff
+=============
 
-- No single ``make signoff`` of the whole flow was run with the empty
-  pending list. The full sign-off run and the own checks ran as two make
-  calls on the same database, and electrical was run again alone after the
-  pending rows were removed.
+``make -j2 signoff FLOW_CORES=12`` then ran as one command on the same
+build, with the empty pending list of commit de76987. Every stage was
+reused and the GDS was not merged again. Its lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS ernak_mgs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   XCHECK PASS reset: no unknown control output after reset, 2684 core_clk cycles simulated
+   SCAN PASS 16 chains, 11811 flops, 878 shift cycles, flop counts by clock and chain ends match
+   CLOCK PASS modes func shift, corners SS TT FF
+   HOLD PASS 1635 hold buffers, 119.19 um2, 0.97% of the standard-cell area
+   RISK PASS no negative hold slack on scan hops or SRAM inputs at FF, corners SS TT FF
+   CELL PASS SLVT 20.5% of 91801 standard cells, utilization 55.7%
+   FLOORPLAN CHECK PASSED
+
+The self-tests of the own checks passed in the separate own-check run on the
+same database (every injected fault failed its check). In ``make signoff``
+they were still running when this record was written; the clock and
+hold-buffer self-tests had passed.
+
+10 Not run or not checked
+=========================
+
 - The build did not start from an empty build folder. Synthesis to
   placement ran once in this session, and the tree stage four times on that
-  placement (section 3.4).
+  placement (section 3.4), so this is not the clean-checkout run that sign-off
+  for release asks for.
 - The hand-off views and the integration notes were not rebuilt from this
   run, and ``signoff run --release`` was not made.
 - Survivor 19 has a test of its own (``make lane-gates``) and no proof.

@@ -19,17 +19,17 @@ take the unit of most of their neighbours on small nets.
 
 ## Status
 
-The design is **not signed off**: no single `make signoff` has yet ended
-with SIGNOFF PASS. Run close13 rebuilt it from synthesis to GDS, with the
-routed-database ECO, by the flow of commit 6744a38. On its database
-every own check passes, including the core_clk insertion delay (285.6 ps at
-SS), skew (63.2 ps), clock-tree slew (52.9 ps) and the SRAM clock lead
-(21.7 ps or more at FF on all 12 macros), and the full `signoff run` fails
-only on its own bookkeeping: the pending row for data slew, which the run
-asks to remove because nothing fails under it any longer. With that row
-removed, `signoff/pending` is empty, and the electrical group was run again
-alone: `PASS electrical 13 of 13 items passed`. One `make signoff` of the whole flow with the empty
-pending list, which is also the release run, has not been made.
+`make signoff`, run as one command on run close13 in the build folder that
+made it (every stage reused, the GDS not merged again), ended with `SIGNOFF
+PASS ernak_mgs: 29 passed`, and every own check passed: scan shift,
+four-state reset, the clock report (core_clk insertion 285.6 ps at SS, skew
+63.2 ps, clock-tree slew 52.9 ps, SRAM lead 21.7 ps or more at FF on all 12
+macros), hold buffers, shift-mode risk, cell report and floorplan rules.
+`signoff/pending` is empty. Run close13 was built from synthesis to GDS,
+with the routed-database ECO, by the flow of commit 6744a38. The design is
+**not yet signed off for release**: that needs the same verdict from a
+`make signoff` that starts from a clean checkout and rebuilds every stage,
+and then `signoff run --release`, and neither has been made.
 
 The RTL changed once since its freeze at commit eaef1e0, at commit 42cec44,
 because the register comparison of run final12 found 14 registers without a
@@ -42,10 +42,9 @@ RTL gives 54.2%, and the outline stays fixed.
 
 Targets against measured results. The layout, sign-off and own-check
 figures come from run close13, built from synthesis to GDS by the RTL of
-commit 42cec44 and the flow of commit 6744a38, from `signoff run` on it
-with the pending rows of run close12 (commit fc14bbb), and from the own
-checks of `make -k own-checks own-checks-selftest` on the same database.
-The bench figures come from the same sign-off run.
+commit 42cec44 and the flow of commit 6744a38, and from `make signoff` on
+it with the empty pending list of commit de76987 (its sign-off run and
+every own check). The bench figures come from the same sign-off run.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -120,9 +119,9 @@ lead now meets the macro input hold by skew.
 | input ports -> core_clk, dfe_clk, ring_clk | 298, 259, 32 | 42.9 | 0.35% |
 | total | 1,635 | 119.2 | 0.97% (limit 8%) |
 
-Open work: one `make signoff` from a clean checkout with the empty pending
-list, then `signoff run --release` on its database, the hand-off views and
-the integration notes from it. The views and the integration notes still
+Open work: `make signoff` from a clean checkout, then `signoff run
+--release` on its database, the hand-off views and the integration notes
+from it. The views and the integration notes still
 describe run close12. Survivor 19 has a test of its own but no proof, and
 the sign-off mutant check still counts it.
 
