@@ -289,10 +289,14 @@ reused and the GDS was not merged again. Its lines:
    CELL PASS SLVT 20.5% of 91801 standard cells, utilization 55.7%
    FLOORPLAN CHECK PASSED
 
-The self-tests of the own checks passed in the separate own-check run on the
-same database (every injected fault failed its check). In ``make signoff``
-they were still running when this record was written; the clock and
-hold-buffer self-tests had passed.
+The self-tests of the own checks passed too (every injected fault failed
+its check), and the command ended without error:
+
+.. code-block:: text
+
+   SELFTEST PASS
+   SCAN SELFTEST PASS the clean inputs pass and the cut hop, wrong lengths and swapped chains fail
+   XCHECK SELFTEST PASS: the check fails with core_rst_n held high and with the ring reset cut
 
 10 Not run or not checked
 =========================
