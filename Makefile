@@ -76,8 +76,11 @@ REPORTS       := build/reports
 OWN_CHECK     := env CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF) REPORT_DIR=$(REPORTS) \
                  openroad -no_init -no_splash -threads 2 -exit
 
+# The full sign-off run takes 12 jobs, as in run close13.
+SIGNOFF_RUN_JOBS ?= 12
+
 signoff-run: flow-final
-	$(SIGNOFF) -j $(FLOW_CORES) --out build/signoff/full
+	$(SIGNOFF) -j $(SIGNOFF_RUN_JOBS) --out build/signoff/full
 
 scan-shift: flow-final
 	bash scripts/scan_shift.sh $(FINAL_NETLIST) $(CHAIN_FILE) build/scan_shift
@@ -141,7 +144,7 @@ signoff:
 	$(MAKE) flow-final
 	status=0; \
 	$(MAKE) signoff-run || status=1; \
-	$(MAKE) -k own-checks own-checks-selftest || status=1; \
+	$(MAKE) -j 2 -k own-checks own-checks-selftest || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

@@ -27,7 +27,7 @@ flow-final-files: $(FINAL_OUTPUTS)
 # earlier stage changes, so it stands for those inputs here.
 $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/eco.key \
                               $(FLOW_CONFIG) $(FLOW_MK_DIR)/finish.mk
-	$(ORFS) do-6_1_fill
+	$(ORFS_LATE) do-6_1_fill
 
 $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/6_final.sdc: $(FLOW_RESULTS)/5_route.sdc
 	cp $< $@
@@ -41,7 +41,7 @@ $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/6_final.sdc: $(FLOW_RESULTS)/5_rout
 $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.v \
 $(FLOW_RESULTS)/6_final.spef $(FLOW_LOGS)/6_report.log &: \
     $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_fill.sdc
-	$(ORFS) do-6_report
+	$(ORFS_LATE) do-6_report
 
 # ------------------------------------------------------------------------------
 # GDS merge
@@ -54,9 +54,9 @@ MERGE_INPUTS := $(ASAP7_PLATFORM)/KLayout/asap7.lyt \
 # The KLayout technology file is written again before each merge, as ORFS
 # does in do-gds, so its date in the objects folder does not matter.
 $(FLOW_RESULTS)/6_1_merged.gds: $(FLOW_RESULTS)/6_final.def $(MERGE_INPUTS)
-	$(ORFS) do-klayout_tech
-	$(ORFS) do-klayout
-	$(ORFS) do-gds-merged
+	$(ORFS_LATE) do-klayout_tech
+	$(ORFS_LATE) do-klayout
+	$(ORFS_LATE) do-gds-merged
 	test -s $@
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_1_merged.gds

@@ -12,6 +12,13 @@ FLOW_RESULTS  := $(FLOW_WORK)/results/asap7/ernak_mgs/base
 FLOW_LOGS     := $(FLOW_WORK)/logs/asap7/ernak_mgs/base
 FLOW_CORES    ?= 4
 
+# Thread counts of the flow stages, pinned so that `make signoff` with no
+# arguments repeats exactly on a machine of this kind: 8 threads from
+# synthesis to the shift-mode hold repair on the tree stage, 12 from global
+# routing on. These are the counts that made run close13.
+FLOW_CORES_EARLY ?= 8
+FLOW_CORES_LATE  ?= 12
+
 # DFFHQx4 has no scan twin, so it is kept out of synthesis. The platform
 # assigns DONT_USE_CELLS after the design configuration is read, so only the
 # command line can extend it.
@@ -20,12 +27,13 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 # Extra variables for ORFS, for example VERILOG_FILES=... SDC_FILE=...
 FLOW_ARGS     ?=
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ORFS_BASE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(FLOW_CONFIG) \
        WORK_HOME=$(FLOW_WORK) \
-       NUM_CORES=$(FLOW_CORES) \
        'DONT_USE_CELLS=$(FLOW_DONT_USE)' \
        $(FLOW_ARGS)
+ORFS       = $(ORFS_BASE) NUM_CORES=$(FLOW_CORES_EARLY)
+ORFS_LATE  = $(ORFS_BASE) NUM_CORES=$(FLOW_CORES_LATE)
 
 OPENROAD_CHECK = openroad -no_init -no_splash -threads $(FLOW_CORES) -exit
 
@@ -79,11 +87,11 @@ flow-shift-hold: flow-cts $(FLOW_RESULTS)/4_2_shift_hold.odb
 # wires (grt_post.tcl), and hold in mode shift is then repaired on the same
 # wires. The repaired copy replaces the one that detailed routing reads.
 flow-grt: flow-shift-hold
-	$(ORFS) grt
+	$(ORFS_LATE) grt
 
 $(FLOW_RESULTS)/5_1_grt_shift.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_MK_DIR)/grt_shift.tcl $(FLOW_ROOT)/constraints/shift.sdc
 	env SHIFT_SDC=$(FLOW_ROOT)/constraints/shift.sdc \
-	  $(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/grt_shift.tcl RUN_LOG_NAME_STEM=5_1_grt_shift
+	  $(ORFS_LATE) run RUN_SCRIPT=$(FLOW_MK_DIR)/grt_shift.tcl RUN_LOG_NAME_STEM=5_1_grt_shift
 	test -f $@
 	cp $@ $(FLOW_RESULTS)/5_1_grt.odb
 	touch $@
@@ -92,7 +100,7 @@ flow-grt-shift: flow-grt $(FLOW_RESULTS)/5_1_grt_shift.odb
 	bash $(FLOW_MK_DIR)/stage_key.sh store grt
 
 flow-route: flow-grt-shift
-	$(ORFS) route
+	$(ORFS_LATE) route
 	bash $(FLOW_MK_DIR)/stage_key.sh store route
 
 # The ECO on the routed database buffers any scan port left bare and repairs
@@ -100,7 +108,7 @@ flow-route: flow-grt-shift
 # one that the final stage reads.
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_MK_DIR)/eco.tcl $(FLOW_ROOT)/constraints/shift.sdc
 	env SHIFT_SDC=$(FLOW_ROOT)/constraints/shift.sdc \
-	  $(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	  $(ORFS_LATE) run RUN_SCRIPT=$(FLOW_MK_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $@
 	cp $@ $(FLOW_RESULTS)/5_route.odb
 	touch $@
