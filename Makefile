@@ -13,7 +13,7 @@ include flow/flow.mk
 .PHONY: ci ci-placement test tables model vectors bench function early xcheck xcheck-selftest \
         signoff signoff-run own-checks own-checks-selftest scan-shift xcheck-netlist \
         clock-report hold-table shift-risk cell-report floorplan-final views picture survivor-proofs \
-        lane-gates lane-gates-selftest
+        lane-gates lane-gates-selftest alignment alignment-selftest
 
 # ------------------------------------------------------------------------------
 # Generated sources and the reference model
@@ -99,6 +99,14 @@ shift-risk: flow-final
 
 cell-report: flow-final
 	$(OWN_CHECK) scripts/cell_report.tcl
+
+# Cross-tree slack and the clock-pin alignment window for the integration
+# notes: a report, not a sign-off check, with a self-test on a skewed SDC.
+alignment: flow-final
+	$(OWN_CHECK) scripts/clock_alignment.tcl
+
+alignment-selftest: flow-final
+	env SELFTEST_DB=$(FINAL_DB) SELFTEST_SPEF=$(FINAL_SPEF) bash scripts/clock_alignment_selftest.sh
 
 # The floorplan check of the final database is a prerequisite of its own, so
 # that make -k still runs it when another check fails.
