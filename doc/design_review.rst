@@ -80,62 +80,74 @@ its result on the current design is given in section 2.
 2 Results
 =========
 
-The state of each covering test or run on the current design is given
-below. A finding whose run needs the clock tree or the routed layout is open
-until that run exists.
+The state of each covering test or run is given below. Release 1.0 is the
+``make signoff`` run from a clean checkout (*Run release1: release 1.0 from a
+clean checkout*), which ran the sign-off bench, the gate-level runs and every
+own check on the routed database again. Rows that cite another run or
+target were not rerun by it.
 
 .. table:: Results
 
    ====  =================================================================
    ID    Result
    ====  =================================================================
-   R1    ``make model`` passes at every LANES from 12 to 20 and fails on a
-         stream end shifted by one sample; bench run ``energy`` checks all
-         768 energy words, ``workload`` words 0 to LANES
+   R1    ``make model`` (part of ``make test``, run in CI) passes at every
+         LANES from 12 to 20 and fails on a stream end shifted by one
+         sample; sign-off bench run ``energy`` checks all 768 energy words
+         and ``workload`` words 0 to LANES (release 1.0)
    R2    bench run ``energy`` passes from unknown memory contents; the
-         sign-off gate-level runs of the synthesized and the routed netlist
-         pass from three random starts and from all ones (run final12)
+         gate-level runs of the synthesized and the routed netlist pass
+         from three random starts and from all ones (release 1.0, gatesim)
    R3    every bench run checks idle control outputs after reset; the
-         four-state Icarus checks of the RTL and of the routed netlist pass,
-         and each fails, as it must, on its faulty input (run final12)
-   R4    bench run ``resets`` passes
-   R5    bench run ``resets`` passes
-   R6    bench run ``workload`` passes (three cells over four windows)
+         four-state check of the RTL (``make xcheck``, in CI) and of the
+         routed netlist (``make xcheck-netlist``, release 1.0) pass, and
+         each fails, as it must, on its faulty input
+   R4    bench run ``resets`` passes (release 1.0)
+   R5    bench run ``resets`` passes (release 1.0)
+   R6    bench run ``workload`` passes, three cells over four windows
+         (release 1.0)
    R7    window_cycles 23,624 at LANES = 12 against the locked 24,654
-         (goal bench_window_cycles passes, run close12)
-   R8    ``make model`` passes; SEARCH_CYCLES lies within the schedule plus
-         the drain in every run that reports it
+         (goal bench_window_cycles, release 1.0)
+   R8    ``make model`` passes (in CI); SEARCH_CYCLES lies within the
+         schedule plus the drain in every bench run that reports it
+         (release 1.0)
    R9    constrained and exceptions pass in both modes on the routed
-         design; crossings passes (10 of 10) once the synchronizer, reset
-         and held-data crossings are listed (run final12)
-   R10   floorplan check passes the region rules; the region table of the
-         specification's floorplan section, read from the placed design of
-         run final12, puts the energy combiner's registers between y = 108
-         and 143 um, below and between its macros
-   R11   utilization read 64.7% on the planned outline (run place12); on
-         the outline of 227.52 x 170.64 um it reads 55.0% at the floorplan
-         (run place12c)
-   R12   closed by run close12: the dfe_clk and ring_clk root chains are
-         set again on global-route wires, and after extraction they sit
-         9.1 ps ahead of and 5.7 ps behind core_clk's mean at FF (4.4 and
-         13.6 ps behind in run final12); hold in mode shift passes at SS,
-         TT and FF (+13.8, +8.9, +5.0 ps), with 157 hold buffers on
-         core_clk to ring_clk paths and 46 the other way, 3,471 in all
-         (2.06% of the standard-cell area); the table by clock pair, mode
-         and corner is in the integration notes; in run close13, with an
-         allowance for each tree, they lead it by 7.2 and 15.7 ps at FF
-   R13   closed by run close13: each capture-store pair has a second
-         clock gate fed high on the core_clk tree, and every macro leads
-         the registers that drive its inputs by 21.7 to 37.2 ps at FF and
-         25.5 to 49.4 ps at SS on extracted wires (own clock report), while
-         core_clk skew is 63.2 ps at SS, 53.5 ps at TT and 48.8 ps at FF
+         design, and crossings passes (10 of 10) with the synchronizer,
+         reset and held-data crossings listed (release 1.0)
+   R10   the floorplan check passes the region rules on the routed
+         database (release 1.0); the region table of the specification's
+         floorplan section was read from the placed design of run final12
+         and was not read again
+   R11   utilization read 64.7% on the planned outline (run place12) and
+         55.0% at the floorplan on the fixed outline of 227.52 x 170.64 um
+         with the frozen netlist (run place12c); with the revised RTL the
+         floorplan check reads 54.2% at the floorplan and the cell report
+         55.7% on the routed design (release 1.0)
+   R12   partly met: the dfe_clk root chain puts its tree 7.2 ps ahead of
+         core_clk's mean latency at FF, inside the 10 ps match, but the
+         ring_clk tree is 15.7 ps ahead, outside it (release 1.0, own
+         clock report). The plan's fallback covers the miss: hold in mode
+         shift passes at SS, TT and FF (+5.1, +5.0 and +2.2 ps, sign-off
+         slack), the cross-tree hold from ring_clk to core_clk at FF is
+         +20.5 ps (``make alignment``), and the hold-buffer table by clock
+         pair in the integration notes holds 122 buffers on ring_clk to
+         core_clk paths in mode shift
+   R13   closed: every macro leads the registers that drive its inputs by
+         21.7 to 37.2 ps at FF, and core_clk skew is 63.2, 53.5 and 48.8
+         ps at SS, TT and FF (release 1.0, own clock report); the macro
+         inputs keep 11.9 ps of hold at FF in mode shift (``make shift-
+         risk``)
    R14   floorplan check: every row segment has a tap within 30 um
-   S1    bench run ``resets`` passes (restore within 140 cycles)
-   S2    bench run ``collisions`` passes (INVALIDATED)
-   S3    bench run ``energy`` passes (FRESH without NEW_ACCUM)
-   S4    closed by run close12: ``signoff run`` passes hold in mode shift
-         at SS, TT and FF on the routed design with the ECO, and no scan
-         hop joins two clock trees
-   S5    floorplan check passes with taps in every channel row
-   S6    bench run ``resets`` passes
+         (release 1.0)
+   S1    bench run ``resets`` passes, restore within 140 cycles (release
+         1.0)
+   S2    bench run ``collisions`` passes, window INVALIDATED (release 1.0)
+   S3    bench run ``energy`` passes, FRESH without NEW_ACCUM (release
+         1.0)
+   S4    ``signoff run`` passes hold in mode shift at SS, TT and FF on the
+         routed design with the ECO, and no scan hop joins two clock trees
+         (release 1.0, sign-off slack and ``make shift-risk``)
+   S5    floorplan check passes with taps in every channel row (release
+         1.0)
+   S6    bench run ``resets`` passes (release 1.0)
    ====  =================================================================

@@ -17,16 +17,16 @@ PLL. The DFE stream enters on the west edge, the serving-state port leaves on
 the east edge, and the register ring, the interrupt and the frame strobe are
 on the north edge. The scan port is on the south edge.
 
-The figures below come from run close12, the closure run from the revised
-RTL, and its full sign-off run (*Run close12: closure run from the revised
-RTL*). That run is not signed off, so the figures will be taken again from
-the run that is.
+The figures below come from release 1.0, the run that rebuilt the block
+from a clean checkout with ``make signoff`` and signed it off (*Run release1:
+release 1.0 from a clean checkout*). Its views are written by ``make views``
+and its clock alignment by ``make alignment``, both from the same database.
 
 2 Pins
 ======
 
-The signal pins are placed as listed below, read from the LEF abstract of run
-close12. Positions are pin centres along the edge, in um from the die origin
+The signal pins are placed as listed below, read from the LEF abstract of
+release 1.0. Positions are pin centres along the edge, in um from the die origin
 at the southwest corner. Each pin is 24 nm wide and reaches 84 nm into the
 block (core_clk 400 nm).
 
@@ -86,44 +86,114 @@ relation at the pins is part of the block's timing. In scan shift the tester
 clock drives all three clock pins together.
 
 The latency from each clock pin to the register clock pins is given below,
-in ps, from the routed database and SPEF of run close12 with one corner
-loaded in each openroad session. A register's latency is taken midway between
-its early and late arrival under the 5% OCV derates of the SDC. The clock pin
-is driven by an ideal edge, so the delay of the chip's own clock driver comes
-on top.
+in ps, from the routed database and SPEF of release 1.0 with one corner
+loaded in each openroad session (``make views``). A register's latency is
+taken midway between its early and late arrival under the 5% OCV derates of
+the SDC. The clock pin is driven by an ideal edge, so the delay of the chip's
+own clock driver comes on top.
 
-.. table:: Clock latency at the registers, run close12
+.. table:: Clock latency at the registers, release 1.0
 
    ========  =========  ======  =====  =====  =====
    Clock     Registers  Corner  Min    Mean   Max
    ========  =========  ======  =====  =====  =====
-   core_clk  8,430      SS      200.5  232.9  309.1
-   core_clk  8,430      TT      164.5  186.6  241.9
-   core_clk  8,430      FF      145.8  162.1  206.6
-   dfe_clk   2,567      SS      225.8  242.3  253.7
-   dfe_clk   2,567      TT      177.7  188.4  199.5
-   dfe_clk   2,567      FF      151.6  159.0  169.8
-   ring_clk  814        SS      256.2  266.0  274.5
-   ring_clk  814        TT      197.2  206.0  214.4
-   ring_clk  814        FF      164.8  173.3  181.9
+   core_clk  8,430      SS      204.9  227.9  247.1
+   core_clk  8,430      TT      165.6  183.0  199.6
+   core_clk  8,430      FF      145.0  159.5  174.8
+   dfe_clk   2,567      SS      235.5  241.1  247.8
+   dfe_clk   2,567      TT      182.4  187.3  193.7
+   dfe_clk   2,567      FF      153.5  157.9  164.0
+   ring_clk  814        SS      227.7  232.4  244.3
+   ring_clk  814        TT      175.1  179.3  190.2
+   ring_clk  814        FF      146.3  150.2  160.4
    ========  =========  ======  =====  =====  =====
 
-The twelve SRAM clock pins on core_clk lie between 208.4 and 304.9 ps at SS,
-175.1 and 236.7 ps at TT and 157.6 and 203.7 ps at FF. The core_clk tree of
-run close12 misses the block's own skew and insertion targets, an open item,
-so its spread is wider than that of the other two trees. The Liberty views
-carry each tree as the early minimum and late maximum over all its sinks,
-SRAM pins included, as listed below in ps.
+The twelve SRAM clock pins on core_clk lie between 189.9 and 218.8 ps at
+SS, 150.9 and 174.0 ps at TT and 130.1 and 150.0 ps at FF. They lead the
+registers that drive their inputs, so that the macro hold time is met by
+skew. The Liberty views carry each tree as the early minimum and late
+maximum over all its sinks, SRAM pins included, as listed below in ps.
 
 .. table:: Clock tree paths in the Liberty views, rising edge
 
    ========  =============  =============  =============
    Clock     SS min / max   TT min / max   FF min / max
    ========  =============  =============  =============
-   core_clk  195.8 / 317.2  160.7 / 247.8  142.5 / 211.5
-   dfe_clk   220.8 / 258.9  174.0 / 203.2  148.6 / 172.7
-   ring_clk  251.1 / 280.4  193.7 / 218.7  162.2 / 185.3
+   core_clk  186.5 / 252.8  148.3 / 204.0  128.1 / 178.4
+   dfe_clk   230.2 / 252.8  178.7 / 197.2  150.7 / 166.8
+   ring_clk  222.9 / 248.9  171.9 / 193.4  143.9 / 162.9
    ========  =============  =============  =============
+
+3.1 Alignment of the clock pins
+-------------------------------
+
+The block times the paths between its clock trees against edges that reach
+the three clock pins at the same time, so the chip's clock distribution must
+hold the pins to that alignment. Let d be the time by which the edge at pin B
+follows the edge at pin A. A path from A to B loses d of hold slack and gains
+d of setup slack, and a path from B to A does the opposite, so every
+cross-tree check holds while d lies between the minimum of the hold slack
+from B to A and the setup slack from A to B, taken negative, and the minimum
+of the hold slack from A to B and the setup slack from B to A.
+
+The worst slacks of the register-to-register paths between the trees are
+listed below, from the routed database and SPEF of release 1.0 with one
+corner loaded in each session (``make alignment``). A tree is named by its
+clock pin, so in mode ``shift`` the names stand for the three branches of the
+tester clock. The slacks already include the specification's 10 ps hold
+uncertainty and the 5% OCV derates. In mode ``func`` ring_clk is asynchronous,
+and its crossings are bounded by delays that ignore clock latency, so it has
+no window there. dfe_clk and ring_clk share no timed path in either mode.
+
+The slacks of mode ``func`` are listed below in ps.
+
+.. table:: Worst cross-tree slack in mode func (ps)
+
+   =========  =========  ========  ========  ========  ========  ========  ========
+   Launch     Capture    SS setup  SS hold   TT setup  TT hold   FF setup  FF hold
+   =========  =========  ========  ========  ========  ========  ========  ========
+   core_clk   dfe_clk    505.0     65.3      573.4     44.0      608.3     29.4
+   core_clk   ring_clk   3594.9    -         3723.0    -         3794.7    -
+   dfe_clk    core_clk   610.6     62.4      689.5     35.8      734.4     14.1
+   ring_clk   core_clk   632.9     -         722.6     -         770.2     -
+   =========  =========  ========  ========  ========  ========  ========  ========
+
+The slacks of mode ``shift`` are listed below in ps.
+
+.. table:: Worst cross-tree slack in mode shift (ps)
+
+   =========  =========  ========  ========  ========  ========  ========  ========
+   Launch     Capture    SS setup  SS hold   TT setup  TT hold   FF setup  FF hold
+   =========  =========  ========  ========  ========  ========  ========  ========
+   core_clk   dfe_clk    9600.8    65.3      9669.2    44.0      9704.1    29.4
+   core_clk   ring_clk   9391.5    39.9      9526.6    26.6      9600.7    17.1
+   dfe_clk    core_clk   9573.4    62.4      9652.3    35.8      9697.2    14.1
+   ring_clk   core_clk   9559.0    69.0      9657.3    45.9      9711.3    20.5
+   =========  =========  ========  ========  ========  ========  ========  ========
+
+The window of each pair of pins follows from them as listed below, in ps.
+
+.. table:: Window of the lag of pin B behind pin A (ps)
+
+   ======  ======  =========  =========  ========  ========
+   Mode    Corner  Pin A      Pin B      Earliest  Latest
+   ======  ======  =========  =========  ========  ========
+   func    SS      core_clk   dfe_clk    -62.4     65.3
+   func    TT      core_clk   dfe_clk    -35.8     44.0
+   func    FF      core_clk   dfe_clk    -14.1     29.4
+   shift   SS      core_clk   dfe_clk    -62.4     65.3
+   shift   SS      core_clk   ring_clk   -69.0     39.9
+   shift   TT      core_clk   dfe_clk    -35.8     44.0
+   shift   TT      core_clk   ring_clk   -45.9     26.6
+   shift   FF      core_clk   dfe_clk    -14.1     29.4
+   shift   FF      core_clk   ring_clk   -20.5     17.1
+   ======  ======  =========  =========  ========  ========
+
+The window is narrowest at FF. There dfe_clk may reach its pin at most
+14.1 ps before and 29.4 ps after core_clk in both modes, and in mode
+``shift`` the ring_clk pin at most 20.5 ps before and 17.1 ps after the
+core_clk pin. The chip's skew between the pins, at the same edge of the PLL
+or tester clock, must fit inside these windows at every corner.
 
 4 Resets
 ========
@@ -216,9 +286,9 @@ Every flop is in one of 16 chains, and chain n runs from ``scan_in[n]`` to
 ``scan_out[n]``. Each chain stays within one clock domain, so no lockup latch
 is used. The flops are SDFH cells, whose only output is QN, so a chain of odd
 length returns its data inverted. ``scan_en`` high shifts the chains and
-opens every clock gate. The chains of run close12 are listed below.
+opens every clock gate. The chains of release 1.0 are listed below.
 
-.. table:: Scan chains, run close12
+.. table:: Scan chains, release 1.0
 
    =====  ============================  ========  =====
    Chain  Ports                         Domain    Flops
@@ -258,17 +328,17 @@ keep-out, so the chip routes nothing else over the block.
 ===================
 
 The power of the testbench's sustained workload (642.9 us of simulated time),
-from the full sign-off run of close12 at TT, is split as below.
+from the full sign-off run of release 1.0 at TT, is split as below.
 
-.. table:: Power at the workload, run close12
+.. table:: Power at the workload, release 1.0
 
    ===================  ==========
    Part                 Power (mW)
    ===================  ==========
    SRAM macros          49.3
-   Clock network        8.1
+   Clock network        8.2
    Sequential cells     6.6
-   Combinational cells  2.4
+   Combinational cells  2.3
    Total                66.4
    ===================  ==========
 
@@ -295,17 +365,19 @@ listed below in die coordinates.
    35.32, 85.32, 135.32              32.56, 82.96, 133.36, 183.76         4.16, 54.56, 104.96, 155.36, 205.76
    ================================  ===================================  ===================================
 
-That is 32 VDD and 31 VSS bumps. With them, the block's own drop in run
-close12 is 2.07% on VDD (14.5 mV) and 2.81% on VSS (19.7 mV), against its
+That is 32 VDD and 31 VSS bumps. With them, the block's own drop in release
+1.0 is 2.06% on VDD (14.4 mV) and 2.80% on VSS (19.6 mV), against its
 limit of 3% per rail. The drops of the levels add, so the chip's share of
 each rail's budget must leave room for these figures.
 
 10 Hold buffers
 ===============
 
-The hold buffers of run close12 are listed below for each mode by launch and
-capture clock and by corner, as count (n), area (um2) and share of the
-standard-cell area (%).
+The hold buffers of release 1.0 are given for each mode by launch and capture
+clock and by corner, as count (n), area (um2) and share of the standard-cell
+area (%), from ``make hold-table`` on the release database.
+
+The hold buffers of mode ``func`` are listed below.
 
 .. table:: Hold buffers in mode func
 
@@ -314,16 +386,18 @@ standard-cell area (%).
    ------------------------------  ---------------------  ---------------------  ---------------------
    Launch          Capture         n      um2      %      n      um2      %      n      um2      %
    ==============  ==============  =====  =======  =====  =====  =======  =====  =====  =======  =====
-   core_clk        core_clk        2195   160.38   1.30   2195   160.38   1.30   2195   160.38   1.30
-   dfe_clk         core_clk        207    15.09    0.12   207    15.09    0.12   208    15.16    0.12
-   dfe_clk         dfe_clk         67     4.88     0.04   67     4.88     0.04   66     4.81     0.04
-   ring_clk        ring_clk        30     2.19     0.02   30     2.19     0.02   30     2.19     0.02
-   input ports     core_clk        412    30.03    0.24   412    30.03    0.24   412    30.03    0.24
-   input ports     dfe_clk         319    23.26    0.19   319    23.26    0.19   319    23.26    0.19
-   input ports     ring_clk        25     1.82     0.01   25     1.82     0.01   25     1.82     0.01
-   no hold path                    216    15.75    0.13   216    15.75    0.13   216    15.75    0.13
-   Total                           3471   253.40   2.06   3471   253.40   2.06   3471   253.40   2.06
+   core_clk        core_clk        674    49.13    0.40   674    49.13    0.40   674    49.13    0.40
+   dfe_clk         core_clk        194    14.14    0.12   194    14.14    0.12   196    14.29    0.12
+   dfe_clk         dfe_clk         76     5.54     0.05   76     5.54     0.05   74     5.39     0.04
+   ring_clk        ring_clk        26     1.90     0.02   26     1.90     0.02   26     1.90     0.02
+   input ports     core_clk        271    19.76    0.16   271    19.76    0.16   271    19.76    0.16
+   input ports     dfe_clk         259    18.88    0.15   259    18.88    0.15   259    18.88    0.15
+   input ports     ring_clk        32     2.33     0.02   32     2.33     0.02   32     2.33     0.02
+   no hold path                    103    7.51     0.06   103    7.51     0.06   103    7.51     0.06
+   Total                           1635   119.19   0.97   1635   119.19   0.97   1635   119.19   0.97
    ==============  ==============  =====  =======  =====  =====  =======  =====  =====  =======  =====
+
+The hold buffers of mode ``shift`` are listed below.
 
 .. table:: Hold buffers in mode shift
 
@@ -332,25 +406,25 @@ standard-cell area (%).
    ------------------------------  ---------------------  ---------------------  ---------------------
    Launch          Capture         n      um2      %      n      um2      %      n      um2      %
    ==============  ==============  =====  =======  =====  =====  =======  =====  =====  =======  =====
-   core_clk        core_clk        2157   157.61   1.28   2157   157.61   1.28   2157   157.61   1.28
-   core_clk        ring_clk        157    11.45    0.09   157    11.45    0.09   157    11.45    0.09
-   dfe_clk         core_clk        207    15.09    0.12   207    15.09    0.12   208    15.16    0.12
-   dfe_clk         dfe_clk         67     4.88     0.04   67     4.88     0.04   66     4.81     0.04
-   ring_clk        core_clk        42     3.06     0.02   46     3.35     0.03   46     3.35     0.03
-   ring_clk        ring_clk        23     1.68     0.01   19     1.39     0.01   19     1.39     0.01
-   input ports     core_clk        472    34.41    0.28   472    34.41    0.28   472    34.41    0.28
-   input ports     dfe_clk         319    23.26    0.19   319    23.26    0.19   319    23.26    0.19
-   input ports     ring_clk        27     1.97     0.02   27     1.97     0.02   27     1.97     0.02
-   Total                           3471   253.40   2.06   3471   253.40   2.06   3471   253.40   2.06
+   core_clk        core_clk        640    46.66    0.38   639    46.58    0.38   639    46.58    0.38
+   core_clk        ring_clk        12     0.87     0.01   12     0.87     0.01   12     0.87     0.01
+   dfe_clk         core_clk        194    14.14    0.12   194    14.14    0.12   196    14.29    0.12
+   dfe_clk         dfe_clk         76     5.54     0.05   76     5.54     0.05   74     5.39     0.04
+   ring_clk        core_clk        121    8.82     0.07   122    8.89     0.07   122    8.89     0.07
+   ring_clk        ring_clk        3      0.22     0.00   3      0.22     0.00   3      0.22     0.00
+   input ports     core_clk        298    21.72    0.18   298    21.72    0.18   298    21.72    0.18
+   input ports     dfe_clk         259    18.88    0.15   259    18.88    0.15   259    18.88    0.15
+   input ports     ring_clk        32     2.33     0.02   32     2.33     0.02   32     2.33     0.02
+   Total                           1635   119.19   0.97   1635   119.19   0.97   1635   119.19   0.97
    ==============  ==============  =====  =======  =====  =====  =======  =====  =====  =======  =====
 
 A clock is named by the port whose tree clocks the register, so in mode
 ``shift`` the names stand for the three branches of scan_clk. Each buffer is
 counted once in every column, under the worst hold path through it, and the
 row *no hold path* holds the buffers that no hold check of mode ``func``
-crosses. In every column the total is 3,471 buffers of 253.40 um2, which is
-2.06% of the standard-cell area of 12,325.4 um2, against the limit of 8%
-(986.0 um2).
+crosses. In every column the total is 1,635 buffers of 119.19 um2, which is
+0.97% of the standard-cell area of 12,253.7 um2, against the limit of 8%
+(980.3 um2).
 
 11 Hand-off views
 =================
@@ -364,7 +438,7 @@ flow:
 
 .. code-block:: text
 
-   make views VIEW_SOURCE=path/to/results VIEWS=build/views_close12
+   make views VIEW_SOURCE=path/to/results VIEWS=build/views_release
 
 The views are listed below.
 
@@ -397,18 +471,18 @@ not have. The hand-off copies are therefore written by ``write_sdc`` in an
 openroad session that holds the routed database, its SPEF and all three
 corners, after the mode's SDC has been read. Each budget then names its
 reference register as ``-reference_pin``, and the file needs nothing outside
-itself. Times are in ps and capacitances in fF. The reference registers of run
-close12 are listed below.
+itself. Times are in ps and capacitances in fF. The reference registers of
+release 1.0 are listed below.
 
-.. table:: Reference registers, run close12
+.. table:: Reference registers, release 1.0
 
    =====  ========  =================================================================================
    Mode   Clock     Clock pin
    =====  ========  =================================================================================
-   func   core_clk  ``u_correlator.u_nco_derotator.slot_first_low$_SDFF_PN0_/CLK``
-   func   dfe_clk   ``u_dfe_frontend.g_channel[3].u_cic.comb_delay1[20]$_SDFFE_PN0P_/CLK``
-   func   ring_clk  ``u_ring_node.ring_out_data[6]$_SDFF_PN0_/CLK``
-   shift  scan_clk  ``u_correlator.g_group[1].u_group.g_lane[0].u_lane.shadow[1][17]$_DFF_P_/CLK``
+   func   core_clk  ``u_correlator.g_group[0].u_group.g_lane[2].u_lane.real_sum[4][1]$_DFF_P_/CLK``
+   func   dfe_clk   ``u_dfe_frontend.g_channel[1].u_halfband.odd_line[7][3]$_SDFFCE_PN0P_/CLK``
+   func   ring_clk  ``u_ring_node.phase_advance[0]$_SDFFE_PP0P_/CLK``
+   shift  scan_clk  ``u_correlator.slot_cycle[6]$_SDFFE_PP0P_/CLK``
    =====  ========  =================================================================================
 
 The timing models are written from the functional hand-off SDC with its
@@ -424,7 +498,7 @@ pin, nothing below M6 in the keep-out), lists every port with timing arcs in
 each Liberty view and holds each data port to its own clock, links the
 netlist with the kit's LEF in openroad and compares its ports with the LEF,
 reads each SDC on the netlist and the SPEF with the functional one. On the
-views of run close12 every check passed, for example:
+views of release 1.0 every check passed, for example:
 
 .. code-block:: text
 
@@ -434,4 +508,41 @@ views of run close12 every check passed, for example:
    READ PASS PLL keep-out (0 to 26.16 um) empty below M6: 0 GDS shapes or cells, 0 LEF obstructions
    READ PASS SS 255 of 256 ports with timing arcs, every data port to its own clock, clock ports with tree paths
    READ PASS func session: netlist linked with the kit's LEF, 256 ports as in the LEF
-   READ PASS netlist 92510 instances, 12 SRAM macros
+   READ PASS netlist 91813 instances, 12 SRAM macros
+
+12 Known risks
+==============
+
+The thinnest margins of release 1.0 and the assumptions behind them are
+listed below. Each figure comes from the release run.
+
+.. table:: Known risks
+
+   ==================================  =============================================================
+   Risk                                Figure and effect
+   ==================================  =============================================================
+   Shift-mode hold at FF               +2.2 ps, the thinnest margin of the block, from ``scan_in[2]``
+                                       to the scan input of the first flop of chain 2
+                                       (sign-off slack). Chain hops keep +7.2 ps or more and
+                                       no hop joins two clock trees (``make shift-risk``).
+   Functional hold at FF               +5.2 ps, from ``state_out_ready`` to the skid register of
+                                       the serving-state output buffer (sign-off slack).
+   ring_clk ahead of core_clk          The ring_clk tree is 15.7 ps ahead of core_clk's mean
+                                       latency at FF, against the 5 ps aimed at and the 10 ps
+                                       match of the specification. Hold from ring_clk to core_clk
+                                       in mode ``shift`` at FF keeps +20.5 ps, with 122 hold
+                                       buffers on those paths.
+   Typical-only SRAM timing            The macros have one typical Liberty view, derated by 10% at
+                                       every corner, so every path that touches a macro is an
+                                       estimate. The macro inputs keep 11.9 ps of hold at
+                                       FF in mode shift.
+   Clock-pin alignment                 The windows of section 3.1 are 43.5 (dfe_clk) and 37.6 (ring_clk, mode
+                                       ``shift``) ps wide at FF.
+                                       The chip's own pin skew and any flat-timing difference
+                                       between the block alone and the block in the chip must fit
+                                       inside them.
+   ==================================  =============================================================
+
+The two thinnest hold margins are on input ports, whose minimum delay of 0
+is counted from the clock edge at the reference register of section 11. An
+input that the chip changes earlier than that edge eats directly into them.
