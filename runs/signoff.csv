@@ -1,16 +1,16 @@
 name,figure,value
 ernak_mgs,bench_restore_cycles,134
 ernak_mgs,bench_window_cycles,23624
-ernak_mgs,cell_area_um2,12325.4
+ernak_mgs,cell_area_um2,12253.7
 ernak_mgs,core_area_um2,37119.6
 ernak_mgs,die_area_um2,38824
 ernak_mgs,excepted_endpoints,814
 ernak_mgs,exceptions,13
-ernak_mgs,hold_slack_ns,0.005044
+ernak_mgs,hold_slack_ns,0.002176
 ernak_mgs,max_delays_ns,16.9042
 ernak_mgs,period_ns,0.9042
-ernak_mgs,power_mw,66.3825
-ernak_mgs,setup_slack_ns,0.021386
+ernak_mgs,power_mw,66.4137
+ernak_mgs,setup_slack_ns,0.020149
 ernak_mgs,synth_cells,87928
-ernak_mgs,timed_endpoints,61026
-ernak_mgs,wire_length_um,358703
+ernak_mgs,timed_endpoints,61038
+ernak_mgs,wire_length_um,356565
