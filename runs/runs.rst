@@ -13,8 +13,8 @@ Ernak-MGS runs
 Each run that decided something is listed below, with the stage it reached.
 Timing is at SS in ps, with ideal clocks before the clock tree, estimated
 wires up to global routing and extracted wires after it. TNS is in ns. Hold
-is the worst of mode func at FF and, for runs final12, close12 and close13,
-the worst of mode shift (SS for final12, FF for close12 and close13).
+is the worst of mode func at FF and, for runs final12, close12, close13 and
+release1, the worst of mode shift (SS for final12, FF for the others).
 Area is the standard-cell area after scan replacement, without the macros.
 Overflow and DRC count are given once a run reaches global and detailed
 routing (DRC is the router's count).
@@ -33,6 +33,7 @@ routing (DRC is the router's count).
    final12        12     final   +14.8        0         -61.7     0      0       12,405
    close12        12     final   +21.4        0         +5.0      0      0       12,325
    close13        12     final   +20.1        0         +2.2      0      0       12,254
+   release1       12     final   +20.1        0         +2.2      0      0       12,254
    =============  =====  ======  ===========  ========  ========  =====  ======  =========
 
 The records below give cause and fix for each. ``signoff.csv`` holds the
@@ -64,3 +65,6 @@ main figures of the last recorded sign-off run, written by ``signoff run
   their sinks, a second gate for each capture-store pair, repeated SRAM
   clock wires, a buffer on the core_clk root segment, a fanout limit in
   design repair and design repair on extracted wires in the ECO.
+- *release1* (``release1.rst``): release 1.0, ``make signoff`` from a clean
+  checkout with the thread counts pinned, which repeated run close13 byte
+  for byte, with the release run and the hand-off views.
