@@ -10,7 +10,7 @@ dfe_clk and an asynchronous 250 MHz register ring.
 
 ![Routed design](runs/layout.png)
 
-The picture shows the routed block of run close13: the capture store's eight
+The picture shows the routed block of release 1.0: the capture store's eight
 macros on the south edge, the three energy macros and the serving-state
 macro on the north edge, the PLL keep-out in the southwest corner, and the
 standard cells shaded by density and coloured by unit. Synthesis flattens
@@ -19,17 +19,17 @@ take the unit of most of their neighbours on small nets.
 
 ## Status
 
-`make signoff`, run as one command on run close13 in the build folder that
-made it (every stage reused, the GDS not merged again), ended with `SIGNOFF
-PASS ernak_mgs: 29 passed`, and every own check passed: scan shift,
-four-state reset, the clock report (core_clk insertion 285.6 ps at SS, skew
-63.2 ps, clock-tree slew 52.9 ps, SRAM lead 21.7 ps or more at FF on all 12
-macros), hold buffers, shift-mode risk, cell report and floorplan rules.
-`signoff/pending` is empty. Run close13 was built from synthesis to GDS,
-with the routed-database ECO, by the flow of commit 6744a38. The design is
-**not yet signed off for release**: that needs the same verdict from a
-`make signoff` that starts from a clean checkout and rebuilds every stage,
-and then `signoff run --release`, and neither has been made.
+Release 1.0. `make signoff`, run as one command with no arguments from a
+clean checkout of commit 0cbca75 into an empty build folder, rebuilt the
+design from synthesis to GDS with the routed-database ECO and ended with
+`SIGNOFF PASS ernak_mgs: 29 passed`, and every own check and self-test
+passed: scan shift, four-state reset, the clock report, hold buffers,
+shift-mode risk, cell report and floorplan rules. `signoff run --release`
+on the same database then gave `SIGNOFF PASS ernak_mgs: 29 passed` under
+the release bars. The run is recorded
+in *Run release1: release 1.0 from a clean checkout*. Its databases equal
+those of run close13 byte for byte, and its 95 sign-off figures equal
+close13's. `signoff/pending` is empty.
 
 The RTL changed once since its freeze at commit eaef1e0, at commit 42cec44,
 because the register comparison of run final12 found 14 registers without a
@@ -40,45 +40,43 @@ specification's definition, from the netlist before the last two RTL changes
 of the freeze. The frozen netlist gave 55.0% at the floorplan, the revised
 RTL gives 54.2%, and the outline stays fixed.
 
-Targets against measured results. The layout, sign-off and own-check
-figures come from run close13, built from synthesis to GDS by the RTL of
-commit 42cec44 and the flow of commit 6744a38, and from `make signoff` on
-it with the empty pending list of commit de76987 (its sign-off run and
-every own check). The bench figures come from the same sign-off run.
+Targets against measured results. Every figure comes from release 1.0:
+`make signoff` from a clean checkout of commit 0cbca75 (RTL of commit
+42cec44, flow of commit 6744a38 with the thread counts pinned), its full
+sign-off run, its own checks, and the reports that `make views`, `make
+alignment` and `make hold-table` wrote from the same database.
 
-| Target | Limit | Measured | Run | State |
-|---|---|---|---|---|
 | Restore, gap end to last word | 140 core cycles | 134 | bench `workload` | met |
 | Window search at LANES = 12 | 24,654 cycles | 23,624 | bench `workload` | met |
-| Bench, coverage, mutants | pass, 90%, 85% / 70% | pass; 99.9% lines, 99.6% branches; 28 of 30 / 19 of 20 | close13, `signoff` bench, coverage, mutants | met |
-| Gate-level bench, synthesized and final netlist | pass | 16 of 16 | close13, `signoff` gatesim | met |
-| Equivalence, synthesized to final netlist | equal | 6 of 6 | close13, `signoff` equiv | met |
-| RTL against final netlist, register by register | all match | 11,851 of 11,857 registers proved, 6 by 64 random runs of 20,000 cycles; outputs, clocks, resets and macro inputs all proved | close13, `signoff` rtl | met |
-| Setup and hold, mode func, SS/TT/FF | no violation | setup +20.1 ps SS; hold +30.1 / +16.9 / +5.2 ps | close13, `signoff` slack | met |
-| Setup and hold, mode shift, SS/TT/FF | no violation | hold +5.1 / +5.0 / +2.2 ps | close13, `signoff` slack | met |
-| Port buffers | every port buffered | all | close13, `signoff` electrical | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | no pin over; the worst data pin read 322.0 ps on extracted wires before the ECO repaired it | close13, `signoff` electrical | met |
-| Crossings | all listed and verified | 10 of 10 | close13, `signoff` crossings | met |
-| Clock-pin slew at TT | 60 ps | within | close13, `signoff` clocks | met |
-| Clock-tree slew at every tree pin | 80 ps (SDC) | 52.9 / 48.6 / 48.1 ps SS / TT / FF | close13, `make clock-report` | met |
-| Insertion delay, core_clk / dfe_clk | 350 ps | 285.6 / 271.9 ps SS | close13, `make clock-report` | met |
-| Skew, core_clk / dfe_clk / ring_clk | 80 ps | 63.2 / 13.1 / 17.8 ps SS; core_clk 53.5 ps TT and 48.8 ps FF | close13, `make clock-report` | met |
-| SRAM clock lead at FF | 15 ps or more | all 12, 21.7 to 37.2 ps | close13, `make clock-report` | met |
-| dfe_clk and ring_clk mean latency against core_clk, FF | a few ps ahead | dfe_clk 7.2 ps ahead, ring_clk 15.7 ps ahead | close13, `make clock-report` | met |
-| Hold buffers | under 8% of cell area | 1,635 buffers, 119.2 um2, 0.97% | close13, `make hold-table` | met |
-| Shift-mode hold on chain hops and SRAM inputs, FF | no violation | every chain hop +7.2 ps or more, no hop between trees; every SRAM input +11.9 ps or more | close13, `make shift-risk` | met |
-| SLVT share | 35% of cells | 20.5% | close13, `make cell-report` | met |
-| Utilization, own definition | 54% at floorplan | 54.2% floorplan, 55.7% routed | close13, floorplan check, cell report | met at floorplan |
-| Floorplan and scan rules (keep-out, pins, macros, layers, taps, chains) | pass | pass on the routed database | close13, `make check-floorplan` | met |
-| Scan shift through 16 chains | every chain, exact length | 11,811 flops, pass | close13, `make scan-shift` | met |
-| No unknown control output after reset | four-state | pass (RTL and final netlist) | close13, `make xcheck`, `make xcheck-netlist` | met |
-| Global route overflow, router violations | 0 | 0, 0 | close13 | met |
-| LVS, routing trace | clean | pass | close13, `signoff` lvs, routing | met |
-| DRC | clean | pass (258 rules) | close13, `signoff` drc | met |
-| Power at the workload, TT | reported | 66.4 mW | close13, `signoff` power | figure |
-| Static IR drop | 3% per rail | 2.06% VDD, 2.80% VSS | close13, `signoff` ir | met |
-| Hand-off views | built and read back | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC of both modes; read PASS | close12, `make views`; not rebuilt for close13 | open for close13 |
-| Cells | about 50,000 | 87,928 at synthesis, 91,801 routed | close13 | over, see below |
+| Bench, coverage, mutants | pass, 90%, 85% / 70% | pass; 99.9% lines, 99.6% branches; 28 of 30 / 19 of 20 | release 1.0, `signoff` bench, coverage, mutants | met |
+| Gate-level bench, synthesized and final netlist | pass | 16 of 16 | release 1.0, `signoff` gatesim | met |
+| Equivalence, synthesized to final netlist | equal | 6 of 6 | release 1.0, `signoff` equiv | met |
+| RTL against final netlist, register by register | all match | 11,851 of 11,857 registers proved, 6 by 64 random runs of 20,000 cycles; outputs, clocks, resets and macro inputs all proved | release 1.0, `signoff` rtl | met |
+| Setup and hold, mode func, SS/TT/FF | no violation | setup +20.1 ps SS; hold +30.1 / +16.9 / +5.2 ps | release 1.0, `signoff` slack | met |
+| Setup and hold, mode shift, SS/TT/FF | no violation | hold +5.1 / +5.0 / +2.2 ps | release 1.0, `signoff` slack | met |
+| Port buffers | every port buffered | all | release 1.0, `signoff` electrical | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | no pin over; the worst data pin read 322.0 ps on extracted wires before the ECO repaired it | release 1.0, `signoff` electrical | met |
+| Crossings | all listed and verified | 10 of 10 | release 1.0, `signoff` crossings | met |
+| Clock-pin slew at TT | 60 ps | within | release 1.0, `signoff` clocks | met |
+| Clock-tree slew at every tree pin | 80 ps (SDC) | 52.9 / 48.6 / 48.1 ps SS / TT / FF | release 1.0, `make clock-report` | met |
+| Insertion delay, core_clk / dfe_clk | 350 ps | 285.6 / 271.9 ps SS | release 1.0, `make clock-report` | met |
+| Skew, core_clk / dfe_clk / ring_clk | 80 ps | 63.2 / 13.1 / 17.8 ps SS; core_clk 53.5 ps TT and 48.8 ps FF | release 1.0, `make clock-report` | met |
+| SRAM clock lead at FF | 15 ps or more | all 12, 21.7 to 37.2 ps | release 1.0, `make clock-report` | met |
+| dfe_clk and ring_clk mean latency against core_clk, FF | within 10 ps (specification, section 9), aimed 5 ps ahead (section 11) | dfe_clk 7.2 ps ahead; ring_clk 15.7 ps ahead, so ring_clk to core_clk hold in mode shift at FF keeps +20.5 ps with 122 hold buffers on those paths | release 1.0, `make clock-report`, `make alignment`, `make hold-table` | dfe_clk met; ring_clk missed by 5.7 ps |
+| Hold buffers | under 8% of cell area | 1,635 buffers, 119.2 um2, 0.97% | release 1.0, `make hold-table` | met |
+| Shift-mode hold on chain hops and SRAM inputs, FF | no violation | every chain hop +7.2 ps or more, no hop between trees; every SRAM input +11.9 ps or more | release 1.0, `make shift-risk` | met |
+| SLVT share | 35% of cells | 20.5% | release 1.0, `make cell-report` | met |
+| Utilization, own definition | 54% at floorplan | 54.2% floorplan, 55.7% routed | release 1.0, floorplan check, cell report | met at floorplan |
+| Floorplan and scan rules (keep-out, pins, macros, layers, taps, chains) | pass | pass on the routed database | release 1.0, `make check-floorplan` | met |
+| Scan shift through 16 chains | every chain, exact length | 11,811 flops, pass | release 1.0, `make scan-shift` | met |
+| No unknown control output after reset | four-state | pass (RTL and final netlist) | release 1.0, `make xcheck`, `make xcheck-netlist` | met |
+| Global route overflow, router violations | 0 | 0, 0 | release 1.0 | met |
+| LVS, routing trace | clean | pass | release 1.0, `signoff` lvs, routing | met |
+| DRC | clean | pass (258 rules) | release 1.0, `signoff` drc | met |
+| Power at the workload, TT | reported | 66.4 mW | release 1.0, `signoff` power | figure |
+| Static IR drop | 3% per rail | 2.06% VDD, 2.80% VSS | release 1.0, `signoff` ir | met |
+| Hand-off views | built and read back | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC of both modes; read PASS | release 1.0, `make views` | met |
+| Cells | about 50,000 | 87,928 at synthesis, 91,801 routed | release 1.0 | over, see below |
 
 LANES is 12. The first synthesis gave 89,363 cells at the planned 16 lanes,
 and every value from 12 to 20 is above 50,000, so the smallest comes nearest.
@@ -102,11 +100,11 @@ mutant check runs only the sign-off bench, so it still counts 19 as a
 survivor, and no proof of it has been finished.
 
 Hold buffers by launch and capture clock are summarized below for mode
-shift at FF (run close13, `make hold-table`). Each buffer is counted once,
-under the worst hold path through it. The table of run close12, for both
-modes at SS, TT and FF, is in the integration notes, section 10. Run close13
-needs fewer than half of its 3,471 buffers, mainly because the SRAM clock
-lead now meets the macro input hold by skew.
+shift at FF, taken from the table of release 1.0 (`make hold-table`), which
+the integration notes give in full for both modes at SS, TT and FF (section
+10). Each buffer is counted once, under the worst hold path through it.
+Release 1.0 needs fewer than half of the 3,471 buffers of run close12,
+mainly because the SRAM clock lead now meets the macro input hold by skew.
 
 | Launch -> capture | Buffers | um2 | Share of cell area |
 |---|---|---|---|
@@ -119,11 +117,23 @@ lead now meets the macro input hold by skew.
 | input ports -> core_clk, dfe_clk, ring_clk | 298, 259, 32 | 42.9 | 0.35% |
 | total | 1,635 | 119.2 | 0.97% (limit 8%) |
 
-Open work: `make signoff` from a clean checkout, then `signoff run
---release` on its database, the hand-off views and the integration notes
-from it. The views and the integration notes still
-describe run close12. Survivor 19 has a test of its own but no proof, and
-the sign-off mutant check still counts it.
+Closed: every locked limit and every own check, on the release database.
+Open, and listed in the integration notes (section 12) where they concern
+the chip:
+
+- Survivor 19 of the mutant draw is still counted by the sign-off mutant
+  check. It has its own test (`make lane-gates`) and no proof.
+- The ring_clk tree leads core_clk by 15.7 ps at FF, against the 5 ps aimed
+  at and the 10 ps match of the specification (section 9). The flow is left
+  as it is for this release, and hold from ring_clk to core_clk in mode
+  shift keeps +20.5 ps at FF with 122 hold buffers.
+- The thinnest hold margins are on input ports at FF: +2.2 ps from
+  `scan_in[2]` in mode shift and +5.2 ps from `state_out_ready` in mode
+  func. Both rest on the 0 ps minimum input delay.
+- The ECO routes the whole design again (70 min in the release run) even
+  for the few buffers that it adds.
+- The SRAM timing views are typical only, so every path that touches a
+  macro is an estimate.
 
 ## Repository
 
@@ -136,7 +146,7 @@ the sign-off mutant check still counts it.
 | `tests/cases/` | bench data, generated by `tests/cases/generate.py` from the model |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | ORFS configuration and Tcl hooks: floorplan, macros, pins, taps, grid, scan, clock tree, shift hold, ECO, views |
-| `scripts/` | table generator, floorplan check, scan shift, reset and lane clock-gate checks, clock, hold-buffer and cell reports, layout picture |
+| `scripts/` | table generator, floorplan check, scan shift, reset and lane clock-gate checks, clock, hold-buffer, clock-alignment and cell reports, layout picture |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `runs/` | run table, run records, sign-off record and the layout picture |
 
@@ -158,11 +168,17 @@ lock,design,bench,mutants,coverage`. Beside these, it takes the flow through
 global placement with the scan chains stitched, holds that database to its
 constraints and supplies (`flow-gate`), runs `signoff run --early` on it, and
 runs the floorplan check and its self-test on a deliberately faulty
-database. A clean run of `.ci/run` with an empty HOME took 19 minutes on
-this machine (commit 3a1b322), with a full sign-off run on 8 threads beside
-it. The lane clock-gate check and its self-test were added to `make test`
-after that run, and each builds the bench once (about three minutes on four
-threads), so the CI time has not been measured with them.
+database. A dry run of `.ci/run` from a clean clone in a bare environment
+(`env -i`, empty HOME) took 20 min 26 s on commit f1de95f, beside a detailed
+router on the same machine, and the CI run of commit 07d8744 took 987 s.
+
+The release command is `make signoff` with no arguments. Its thread counts
+are pinned in `flow/flow.mk` and the Makefile, so that a run repeats exactly
+on a machine of this kind: 8 threads from synthesis to the shift-mode hold
+repair on the tree stage (`FLOW_CORES_EARLY`), 12 from global routing to the
+GDS (`FLOW_CORES_LATE`), 12 jobs for the full sign-off run
+(`SIGNOFF_RUN_JOBS`), and the own checks two at a time on 2 threads each.
+Detailed routing and the ECO each need about 30 GB of memory.
 
 | Target | Effect |
 |---|---|
@@ -172,6 +188,7 @@ threads), so the CI time has not been measured with them.
 | `make flow-final` | synthesis to GDS under `build/flow`, with the routed-database ECO; stages whose inputs are unchanged are reused |
 | `make signoff` | `flow-final`, the full `signoff run`, and every own check with its self-test |
 | `make views` | GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and the SDC of each mode in `build/views`, each read back once |
+| `make alignment`, `alignment-selftest` | worst setup and hold slack between the clock trees in each mode and corner, and the window for each pair of clock pins; the same report with core_clk 500 ps late, which must fail |
 | `make clock-report`, `hold-table`, `shift-risk`, `cell-report` | insertion delay, skew, clock-tree slew and SRAM lead; hold-buffer table; shift-mode hold on chain hops and SRAM inputs; utilization and SLVT share |
 | `make scan-shift`, `xcheck-netlist` | scan shift and four-state reset simulation of the final netlist |
 | `make picture` | `runs/layout.png` from the final DEF |
