@@ -62,7 +62,7 @@ alignment` and `make hold-table` wrote from the same database.
 | Insertion delay, core_clk / dfe_clk | 350 ps | 285.6 / 271.9 ps SS | release 1.0, `make clock-report` | met |
 | Skew, core_clk / dfe_clk / ring_clk | 80 ps | 63.2 / 13.1 / 17.8 ps SS; core_clk 53.5 ps TT and 48.8 ps FF | release 1.0, `make clock-report` | met |
 | SRAM clock lead at FF | 15 ps or more | all 12, 21.7 to 37.2 ps | release 1.0, `make clock-report` | met |
-| dfe_clk and ring_clk mean latency against core_clk, FF | within 10 ps (specification, section 9), aimed 5 ps ahead (section 11) | dfe_clk 7.2 ps ahead; ring_clk 15.7 ps ahead, so ring_clk to core_clk hold in mode shift at FF keeps +20.5 ps with 122 hold buffers on those paths | release 1.0, `make clock-report`, `make alignment`, `make hold-table` | dfe_clk met; ring_clk missed by 5.7 ps |
+| dfe_clk and ring_clk mean latency against core_clk, FF | within 10 ps (*Ernak-MGS specification*, section 9), aimed 5 ps ahead (section 11) | dfe_clk 7.2 ps ahead; ring_clk 15.7 ps ahead, so ring_clk to core_clk hold in mode shift at FF keeps +20.5 ps with 122 hold buffers on those paths | release 1.0, `make clock-report`, `make alignment`, `make hold-table` | dfe_clk met; ring_clk missed by 5.7 ps |
 | Hold buffers | under 8% of cell area | 1,635 buffers, 119.2 um2, 0.97% | release 1.0, `make hold-table` | met |
 | Shift-mode hold on chain hops and SRAM inputs, FF | no violation | every chain hop +7.2 ps or more, no hop between trees; every SRAM input +11.9 ps or more | release 1.0, `make shift-risk` | met |
 | SLVT share | 35% of cells | 20.5% | release 1.0, `make cell-report` | met |
@@ -124,7 +124,7 @@ the chip:
 - Survivor 19 of the mutant draw is still counted by the sign-off mutant
   check. It has its own test (`make lane-gates`) and no proof.
 - The ring_clk tree leads core_clk by 15.7 ps at FF, against the 5 ps aimed
-  at and the 10 ps match of the specification (section 9). The flow is left
+  at and the 10 ps match of *Ernak-MGS specification*, section 9. The flow is left
   as it is for this release, and hold from ring_clk to core_clk in mode
   shift keeps +20.5 ps at FF with 122 hold buffers.
 - The thinnest hold margins are on input ports at FF: +2.2 ps from
