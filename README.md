@@ -124,9 +124,9 @@ the chip:
 - Survivor 19 of the mutant draw is still counted by the sign-off mutant
   check. It has its own test (`make lane-gates`) and no proof.
 - The ring_clk tree leads core_clk by 15.7 ps at FF, against the 5 ps aimed
-  at and the 10 ps match of *Ernak-MGS specification*, section 9. The flow is left
-  as it is for this release, and hold from ring_clk to core_clk in mode
-  shift keeps +20.5 ps at FF with 122 hold buffers.
+  at and the 10 ps match of *Ernak-MGS specification*, section 9. The flow
+  is left as it is for this release, and hold from ring_clk to core_clk in
+  mode shift keeps +20.5 ps at FF with 122 hold buffers.
 - The thinnest hold margins are on input ports at FF: +2.2 ps from
   `scan_in[2]` in mode shift and +5.2 ps from `state_out_ready` in mode
   func. Both rest on the 0 ps minimum input delay.
