@@ -8,10 +8,14 @@ PYTHON  ?= python3
 CONFIG  := signoff/ernak_mgs.toml
 SIGNOFF := signoff run $(CONFIG)
 
+ECO1_CONFIG  := signoff/ernak_mgs_eco1.toml
+SIGNOFF_ECO1 := signoff run $(ECO1_CONFIG)
+
 include flow/flow.mk
+include eco/eco.mk
 
 .PHONY: ci ci-placement test tables model vectors bench function early xcheck xcheck-selftest \
-        signoff signoff-run own-checks own-checks-selftest scan-shift xcheck-netlist \
+        signoff signoff-run signoff-run-eco1 signoff-release1 bench-eco1 own-checks own-checks-selftest scan-shift xcheck-netlist \
         clock-report hold-table shift-risk cell-report floorplan-final views picture survivor-proofs \
         lane-gates lane-gates-selftest alignment alignment-selftest
 
@@ -61,6 +65,10 @@ bench:
 function:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/function
 
+# The patched bench on the patched RTL of ECO 1
+bench-eco1: eco1-src
+	$(SIGNOFF_ECO1) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench_eco1
+
 early: flow-global-place
 	$(SIGNOFF) --early $(GLOBAL_PLACE_DB) -j $(SIGNOFF_JOBS)
 
@@ -68,11 +76,25 @@ early: flow-global-place
 # Sign-off of the routed design
 # ------------------------------------------------------------------------------
 
-FINAL_DB      := $(FLOW_RESULTS)/6_final.odb
-FINAL_SPEF    := $(FLOW_RESULTS)/6_final.spef
-FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
-CHAIN_FILE    := $(FLOW_RESULTS)/scan_chains.txt
-REPORTS       := build/reports
+# The own checks read the database of one release: CHECK_RELEASE=1.1 (the
+# default) takes ECO 1's, CHECK_RELEASE=1.0 the database of the flow alone.
+CHECK_RELEASE ?= 1.1
+
+ifeq ($(CHECK_RELEASE),1.0)
+FINAL_TARGET  := flow-final
+FINAL_RESULTS := $(FLOW_RESULTS)
+OWN_WORK      := build
+else
+FINAL_TARGET  := eco1-final
+FINAL_RESULTS := $(ECO_RESULTS)
+OWN_WORK      := build/eco1
+endif
+
+FINAL_DB      := $(FINAL_RESULTS)/6_final.odb
+FINAL_SPEF    := $(FINAL_RESULTS)/6_final.spef
+FINAL_NETLIST := $(FINAL_RESULTS)/6_final.v
+CHAIN_FILE    := $(FINAL_RESULTS)/scan_chains.txt
+REPORTS       := $(OWN_WORK)/reports
 OWN_CHECK     := env CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF) REPORT_DIR=$(REPORTS) \
                  openroad -no_init -no_splash -threads 2 -exit
 
@@ -82,50 +104,53 @@ SIGNOFF_RUN_JOBS ?= 12
 signoff-run: flow-final
 	$(SIGNOFF) -j $(SIGNOFF_RUN_JOBS) --out build/signoff/full
 
-scan-shift: flow-final
-	bash scripts/scan_shift.sh $(FINAL_NETLIST) $(CHAIN_FILE) build/scan_shift
+signoff-run-eco1: eco1-final
+	$(SIGNOFF_ECO1) -j $(SIGNOFF_RUN_JOBS) --out build/signoff/eco1
 
-xcheck-netlist: flow-final
-	bash scripts/xcheck_netlist.sh $(FINAL_NETLIST) build/xcheck_netlist
+scan-shift: $(FINAL_TARGET)
+	bash scripts/scan_shift.sh $(FINAL_NETLIST) $(CHAIN_FILE) $(OWN_WORK)/scan_shift
 
-clock-report: flow-final
+xcheck-netlist: $(FINAL_TARGET)
+	bash scripts/xcheck_netlist.sh $(FINAL_NETLIST) $(OWN_WORK)/xcheck_netlist
+
+clock-report: $(FINAL_TARGET)
 	$(OWN_CHECK) scripts/clock_report.tcl
 
-hold-table: flow-final
+hold-table: $(FINAL_TARGET)
 	$(OWN_CHECK) scripts/hold_buffers.tcl
 
-shift-risk: flow-final
+shift-risk: $(FINAL_TARGET)
 	env CHECK_CHAINS=$(CHAIN_FILE) $(OWN_CHECK) scripts/shift_risk.tcl
 
-cell-report: flow-final
+cell-report: $(FINAL_TARGET)
 	$(OWN_CHECK) scripts/cell_report.tcl
 
 # Cross-tree slack and the clock-pin alignment window for the integration
 # notes: a report, not a sign-off check, with a self-test on a skewed SDC.
-alignment: flow-final
+alignment: $(FINAL_TARGET)
 	$(OWN_CHECK) scripts/clock_alignment.tcl
 
-alignment-selftest: flow-final
+alignment-selftest: $(FINAL_TARGET)
 	env SELFTEST_DB=$(FINAL_DB) SELFTEST_SPEF=$(FINAL_SPEF) bash scripts/clock_alignment_selftest.sh
 
 # The floorplan check of the final database is a prerequisite of its own, so
 # that make -k still runs it when another check fails.
-floorplan-final: flow-final
+floorplan-final: $(FINAL_TARGET)
 	$(MAKE) check-floorplan CHECK_DB=$(FINAL_DB)
 
 own-checks: scan-shift xcheck-netlist clock-report hold-table shift-risk cell-report floorplan-final
 
-own-checks-selftest: flow-final
+own-checks-selftest: $(FINAL_TARGET)
 	env SELFTEST_DB=$(FINAL_DB) bash scripts/own_checks_selftest.sh
-	bash scripts/scan_shift.sh --selftest $(FINAL_NETLIST) $(CHAIN_FILE) build/scan_shift_selftest
-	bash scripts/xcheck_netlist.sh --selftest $(FINAL_NETLIST) build/xcheck_netlist_selftest
+	bash scripts/scan_shift.sh --selftest $(FINAL_NETLIST) $(CHAIN_FILE) $(OWN_WORK)/scan_shift_selftest
+	bash scripts/xcheck_netlist.sh --selftest $(FINAL_NETLIST) $(OWN_WORK)/xcheck_netlist_selftest
 
 # Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC,
 # each read back once. VIEW_SOURCE may name the results folder of an earlier
 # run, which is then taken as it is, without running the flow.
-VIEW_SOURCE ?= $(FLOW_RESULTS)
-VIEWS       ?= build/views
-VIEW_FLOW   := $(if $(filter $(abspath $(FLOW_RESULTS)),$(abspath $(VIEW_SOURCE))),flow-final)
+VIEW_SOURCE ?= $(FINAL_RESULTS)
+VIEWS       ?= $(OWN_WORK)/views
+VIEW_FLOW   := $(if $(filter $(abspath $(FINAL_RESULTS)),$(abspath $(VIEW_SOURCE))),$(FINAL_TARGET))
 VIEW_ENV    := CHECK_DB=$(VIEW_SOURCE)/6_final.odb CHECK_SPEF=$(VIEW_SOURCE)/6_final.spef VIEW_DIR=$(VIEWS)
 VIEW_TOOL   := openroad -no_init -no_splash -threads 2 -exit
 
@@ -144,22 +169,33 @@ views: $(VIEW_FLOW)
 	bash scripts/read_views.sh $(VIEWS)
 
 # Layout picture of the routed block for the README
-picture: flow-final
-	klayout -b -r scripts/render_layout.py -rd src=$(FLOW_RESULTS)/6_final.def -rd dst=runs/layout.png
+picture: $(FINAL_TARGET)
+	klayout -b -r scripts/render_layout.py -rd src=$(FINAL_RESULTS)/6_final.def -rd dst=runs/layout.png
 
-# Every check runs, and the target fails afterwards if any of them failed.
+# Release 1.1 is release 1.0 with ECO 1. Every check runs, and the target
+# fails afterwards if any of them failed.
 signoff:
 	$(MAKE) flow-final
 	status=0; \
+	$(MAKE) release1-check || status=1; \
+	$(MAKE) eco1-final || exit 1; \
+	$(MAKE) signoff-run-eco1 || status=1; \
+	$(MAKE) -j 2 -k own-checks own-checks-selftest CHECK_RELEASE=1.1 || status=1; \
+	exit $$status
+
+# Release 1.0 alone, as it was signed off
+signoff-release1:
+	$(MAKE) flow-final
+	status=0; \
 	$(MAKE) signoff-run || status=1; \
-	$(MAKE) -j 2 -k own-checks own-checks-selftest || status=1; \
+	$(MAKE) -j 2 -k own-checks own-checks-selftest CHECK_RELEASE=1.0 || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-test: tables vectors model xcheck xcheck-selftest lane-gates lane-gates-selftest survivor-proofs function
+test: tables vectors model xcheck xcheck-selftest lane-gates lane-gates-selftest survivor-proofs function bench-eco1
 
 # Sign-off groups beside the flow
 ci:

@@ -151,3 +151,46 @@ target were not rerun by it.
          1.0)
    S6    bench run ``resets`` passes (release 1.0)
    ====  =================================================================
+
+3 Review of ECO 1
+=================
+
+The change of release 1.1 (register PEAK_FLOOR at 0x16 and the peak-list
+floor) was reviewed before its patch was written, against the requirements,
+the specification, the interface and the release 1.0 RTL and testbench, by
+working concrete cases through it. Nothing was simulated for the review.
+Its findings are listed below.
+
+.. table:: Review findings of ECO 1
+
+   ====  ========  ====================================  ================================  ==================================
+   ID    Severity  Failing case                          Fix                               Covered by
+   ====  ========  ====================================  ================================  ==================================
+   E1    serious   A write to 0x16 is answered ERR,      The read-only range is split      bench run ``ring_frames`` (0x16
+                   because the read-only address range   into 0x13 to 0x15 and 0x20 to     written and read back, the map
+                   0x13 to 0x29 covers 0x16 once it is   0x29                              loop over 256 addresses)
+                   a known address
+   E2    moderate  The documents left open which search  The interface's collision table   bench run ``peak_floor`` (write
+                   uses a PEAK_FLOOR write made near     gives the rule: 12 ring_clk       during a search takes effect at
+                   the search start                      cycles before the gap end, or     the next search)
+                                                         WRITE_BUSY read as 0, and free
+                                                         order in between
+   E3    moderate  After a ring reset alone during a     The interface states that the     bench run ``peak_floor`` (floor
+                   gap the next search runs with floor   next search uses the shadow       after each reset)
+                   0, which the text did not say         values at its start
+   E4    moderate  The specification said a searched     Specification section 6.5, the    ``make model`` (floor cases, in
+                   list is always full, and the model    interface and the model carry     CI); bench run ``peak_floor``
+                   had no floor                          the floor
+   E5    moderate  An in-place RTL edit would change     The change is a patch in eco/     ``make release1-check``; ECO
+                   the frozen database, and the new      applied to a copy; new flops are  sign-off (equiv, frozen); scan
+                   flops had no scan chain               stitched into chains of their     shift of the ECO netlist
+                                                         own clock
+   E6    moderate  The entry registers of the peak list  The floor compare runs beside     ECO sign-off setup at SS, mode
+                   had 43.0 ps of setup slack at SS, so  the entry compares and gates      func; entry slack before and after
+                   a compare in series cannot fit        only the update                   in the run record
+   E7    minor     "At PEAK_FLOOR = 0 the block behaves  Reworded: a search with floor 0   every release 1.0 bench run on the
+                   exactly as release 1.0" is false for  gives release 1.0's report,       patched RTL
+                   0x16 and for the write channel        energy words and SEARCH_CYCLES
+   E8    minor     The bench used 0x16 as an unmapped    0x17 takes its place; 0x16 joins  bench runs ``ring_frames`` and
+                   address and expected ERR              the bench's register tables       ``peak_floor``
+   ====  ========  ====================================  ================================  ==================================

@@ -138,6 +138,12 @@ says. A reset that is still held low keeps these effects in force.
                                                       the values latched at their start
    ============  ===================================  ================================
 
+A ring_clk reset during a gap comes before the search after that gap has
+latched its values. That search therefore takes DOPPLER_BASE, DOPPLER_STEP,
+ENERGY_SHIFT and PEAK_FLOOR from the core_clk shadow as they stand at its
+start. These are the reset values unless the host writes the registers again
+after the reset and before the gap ends (section 8.1).
+
 While a domain is in reset, no port behind it accepts a transfer:
 ``state_in_ready`` and ``state_out_valid`` are low while core_clk is in reset,
 the ring node forwards nothing while ring_clk is in reset, and ring accesses
@@ -237,6 +243,11 @@ that takes at most 12 ring_clk cycles from the status byte. A host that leaves
 at least 12 ring_clk cycles between the end of a write frame and the start of
 the next write to a *core* register never sees BUSY for that reason.
 
+From release 1.1, address 0x16 (PEAK_FLOOR) is a *core* register, so step 2
+no longer applies to it and a write to it can be refused with BUSY by step 3.
+While core_clk is in reset, an access to 0x16 is answered BUSY by step 1, as
+in release 1.0.
+
 4.4 Register map
 ----------------
 
@@ -284,6 +295,9 @@ write-only registers WO (they read as zero).
    0x14   ENERGY_DATA_HI    RO      0           ring: bins 2 and 3
    0x15   ENERGY_STATUS     RO      0           ring: [0] VALID, [11:2] address
                                                 of the data
+   0x16   PEAK_FLOOR        RW      0           core: [15:0] smallest value
+                                                that enters the peak list,
+                                                from release 1.1
    0x20   REPORT_STATUS     RO      0           ring: results mirror, 4.6
    0x21   PEAK0             RO      0           ring: results mirror, 4.6
    0x22   PEAK1             RO      0           ring: as PEAK0
@@ -302,6 +316,11 @@ write-only registers WO (they read as zero).
 
 The value of STATE_WORDS is used clamped to the range 2 to 128. A write of
 ENERGY_ADDR clears ``ENERGY_STATUS.VALID`` at once.
+
+PEAK_FLOOR is new in release 1.1, and a write to it occupies the write
+channel like a write to any other *core* register. A search that latched a
+floor of 0 gives the same report, energy words and SEARCH_CYCLES as release
+1.0.
 
 4.5 Live status
 ---------------
@@ -365,8 +384,13 @@ next report.
 
 PEAK0 holds the largest entry. An entry that is not valid reads as zero.
 STAMP\ *w* of a window that was not captured is undefined. The peak list is
-defined in the specification, section 6.5. A core_clk reset alone leaves the
-results mirror as it was. Only a ring_clk reset clears it.
+defined in the specification, section 6.5. With a floor of 0, a report with
+windows captured (CAPTURED not zero) holds four valid entries. From release
+1.1, when its search latched a PEAK_FLOOR above 0, such a report can hold
+zero to three valid entries, because only the candidates of the last window
+searched that reach the floor enter the list. The valid entries fill PEAK0
+upward. A core_clk reset alone leaves the results mirror as it was. Only a
+ring_clk reset clears it.
 
 A report that cannot be sent because the previous one is not yet
 acknowledged is discarded, and the next report that is sent has OVERRUN set.
@@ -474,7 +498,10 @@ at the dfe_clk edge that first samples capture enable high and scales every
 sample of the window. A window ends at once, with no further word, when the
 front end samples capture enable low or sees either reset.
 
-The search of the captured windows starts at gap end (section 8.1).
+The search of the captured windows starts at gap end (section 8.1). When it
+starts its first window, it latches DOPPLER_BASE, DOPPLER_STEP, ENERGY_SHIFT
+and, from release 1.1, PEAK_FLOOR, and holds them for every window of that
+search.
 
 8 Collisions and special cases
 ==============================
@@ -491,10 +518,22 @@ The outcome where two requests meet on one resource is given below.
    ====================================  ====================================
    register write during a search        the shadow changes at once; the
                                          running search uses DOPPLER_BASE,
-                                         DOPPLER_STEP and ENERGY_SHIFT as
-                                         latched at its start
+                                         DOPPLER_STEP, ENERGY_SHIFT and
+                                         PEAK_FLOOR as latched at its start,
+                                         and the next search uses the new
+                                         values
    register write during a gap           the running gap uses the values
                                          latched at gap start
+   core register write near the gap end  a write whose status byte comes at
+                                         least 12 ring_clk cycles before the
+                                         nominal gap end, or after which
+                                         STATUS.WRITE_BUSY was read as 0
+                                         before the nominal gap end, is used
+                                         by the search after the gap; a write
+                                         whose status byte comes after that
+                                         search has started is used from the
+                                         next search; between the two the
+                                         order is free
    gap starts while a search runs        the search is aborted at once, the
                                          new-accumulation flag is set, no
                                          report is sent for it, and the next
@@ -521,7 +560,18 @@ The outcome where two requests meet on one resource is given below.
                                          window searched starts a new
                                          accumulation
    ring_clk reset during a gap           the gap, its restore and the search
-                                         after it continue
+                                         after it continue; the search uses
+                                         DOPPLER_BASE, DOPPLER_STEP,
+                                         ENERGY_SHIFT and PEAK_FLOOR as they
+                                         stand in the shadow at its start
+                                         (section 3.3)
+   ring_clk reset near the gap end       a ring_rst_n asserted at least 5
+                                         ring_clk cycles before the nominal
+                                         gap end clears the values that the
+                                         search after the gap uses; one
+                                         asserted later, but before that
+                                         search has started, gives it either
+                                         the old values or the reset values
    ====================================  ====================================
 
 A search starts at the gap end edge (plus at most 4 cycles of latency) and

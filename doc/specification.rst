@@ -379,13 +379,36 @@ Each energy write offers a candidate (the new bin value, PSS, tau, d). The
 candidates of a window are offered in the order of pass, then Doppler bin,
 then tau, then PSS. The peak list keeps at most four entries in descending
 order of value. A candidate enters when the list has fewer than four entries
-or its value is above the smallest, so a zero energy enters a list that is
-not full. It is placed after every entry of equal or larger value, and the
-fifth entry is dropped. An entry in the list is valid (PEAK VALID set)
-whatever its value. The list is emptied at each
+or its value is above the smallest. It is placed after every entry of equal
+or larger value, and the fifth entry is dropped. An entry in the list is
+valid (PEAK VALID set) whatever its value. The list is emptied at each
 window's search start, so each (PSS, tau, d) enters at most once per window,
 with its latest accumulated value. The report carries the list after the last
 window searched.
+
+From release 1.1, each candidate is first compared with the peak floor F.
+Only a candidate whose value is at least F is taken by the rule above, so a
+candidate equal to F can enter. A candidate below F leaves every entry as it
+is, as in a cycle without a candidate. The clear at each window's search
+start and the core_clk reset take precedence over any candidate. F is
+compared with the new accumulated bin value, not with the energy of the
+window alone. The floor filters entry to the peak list only, so every energy
+is still accumulated into the energy store and SEARCH_CYCLES does not depend
+on F.
+
+A searched window can therefore end with fewer than four valid entries, and
+with none when F is above every candidate. The valid entries come first in
+the list, and the others read as zero. At F = 0 every candidate is taken, so
+a zero energy enters a list that is not full and every searched window ends
+with four valid entries, as in release 1.0.
+
+F is the value of register PEAK_FLOOR. It is copied from the PEAK_FLOOR
+shadow together with ENERGY_SHIFT, DOPPLER_BASE and DOPPLER_STEP when the
+search starts its first window, and is held for every window of that search.
+A core_clk reset clears F and the shadow to 0. A ring_clk reset clears the
+shadow to 0 but leaves F of a running search as it is, so a search that
+starts after a ring_clk reset uses a floor of 0 unless PEAK_FLOOR is written
+again before then.
 
 6.6 Cycle budget
 ----------------

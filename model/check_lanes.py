@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ==============================================================================
 # check_lanes.py
-# Search schedule check for every LANES value
+# Search schedule at every LANES, and peak-floor cases
 # ==============================================================================
 
 import argparse
@@ -12,6 +12,7 @@ import sys
 if __package__ in (None, ""):
     sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
+from model.check_peak_floor import check_peak_floor
 from model.ernak_model import (DOPPLER_BINS, HYPOTHESES, PSS_COUNT, PSS_LENGTH,
                                WINDOW_WORDS, schedule_cycles, slot_schedule,
                                window_cycle_limit)
@@ -82,7 +83,7 @@ def check_lanes(lanes, last_sample=WINDOW_WORDS - 1, mask=True):
 
 
 def main(argv=None):
-    parser = argparse.ArgumentParser(description="Check the search schedule at LANES 12 to 20.")
+    parser = argparse.ArgumentParser(description="Check the search schedule at LANES 12 to 20 and the peak floor.")
     parser.add_argument("--stream-end-shift", type=int, default=0,
                         help="move the last streamed sample from 511 by this many samples")
     parser.add_argument("--no-mask", action="store_true",
@@ -98,6 +99,10 @@ def main(argv=None):
         print("LANES %2d  slot %3d  window %5d  limit %5d  %s  %s"
               % (lanes, lanes + PSS_LENGTH, total, window_cycle_limit(lanes), status, detail))
         failed += bool(faults)
+
+    # Peak-list floor
+    print()
+    failed += check_peak_floor()
 
     return 1 if failed else 0
 

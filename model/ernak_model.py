@@ -258,7 +258,9 @@ def energies(correlation, energy_shift):
     return np.minimum(total >> energy_shift, BIN_MAX)
 
 
-def _offer(peaks, candidate):
+def _offer(peaks, candidate, floor=0):
+    if candidate[0] < floor:
+        return
     if len(peaks) == PEAK_ENTRIES and candidate[0] <= peaks[-1][0]:
         return
     position = len(peaks)
@@ -274,8 +276,14 @@ class EnergyStore:
     def __init__(self):
         self.words = [[0] * HYPOTHESES for _ in range(PSS_COUNT)]
 
-    def search_window(self, words, doppler_base, doppler_step, energy_shift, fresh, lanes):
-        """Search one window, update the store, return the peak list."""
+    def search_window(self, words, doppler_base, doppler_step, energy_shift, fresh, lanes,
+                      floor=0):
+        """Search one window, update the store, return the peak list.
+
+        floor is the PEAK_FLOOR that the search latched at its first window.
+        """
+        if not 0 <= floor <= BIN_MAX:
+            raise ValueError("floor must be 0 to 65535")
         correlation = correlation_array(words, doppler_base, doppler_step, lanes)
         energy = energies(correlation, energy_shift)
         peaks = []
@@ -298,7 +306,7 @@ class EnergyStore:
                             new_word = (old_word & ~(0xFFFF << shift)) | (value << shift)
 
                         self.words[pss][tau] = new_word & MASK64
-                        _offer(peaks, (value, pss, tau, doppler))
+                        _offer(peaks, (value, pss, tau, doppler), floor)
 
         return peaks
 

@@ -4,7 +4,7 @@
 # Supply bump feed points for the IR analysis
 # ==============================================================================
 
-# Prints the [power] sources of signoff/ernak_mgs.toml. Bumps stand in rows
+# Prints the [power] sources of signoff/ernak_mgs.common.toml. Bumps stand in rows
 # 25 um apart, VDD and VSS alternating along each row and from row to row, so
 # each rail has a 50 um pitch in x and in y. A bump is a 16 um pad over one
 # M9 strap of its rail, which it feeds at three points across the pad.

@@ -1,0 +1,159 @@
+# ==============================================================================
+# eco.mk
+# ECO 1 stages on the release 1.0 database
+# ==============================================================================
+
+# The frozen RTL, bench and flow of release 1.0 are left as they are. The
+# patch in eco/ is applied to a copy under build/eco1/src, the copy is
+# synthesized in a flow folder of its own, and the ECO stages start from the
+# final database that the release 1.0 flow builds. Every stage is keyed on
+# the content of its inputs (eco/stage.sh).
+
+ECO_DIR      := $(FLOW_ROOT)/eco
+ECO_WORK     := $(FLOW_ROOT)/build/eco1
+ECO_SRC      := $(ECO_WORK)/src
+ECO_KEYS     := $(ECO_WORK)/keys
+ECO_FLOW     := $(ECO_WORK)/flow
+ECO_RESULTS  := $(ECO_FLOW)/results/asap7/ernak_mgs/base
+ECO_LOGS     := $(ECO_FLOW)/logs/asap7/ernak_mgs/base
+ECO_PATCH    := $(ECO_WORK)/patch
+ECO_STAGE    := bash $(ECO_DIR)/stage.sh
+
+ECO_PATCH_FILE := $(ECO_DIR)/peak_floor.patch
+RELEASE1_SHA   := $(ECO_DIR)/release1.sha256
+
+ORFS_ECO_BASE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+       DESIGN_CONFIG=$(FLOW_CONFIG) \
+       WORK_HOME=$(ECO_FLOW) \
+       'DONT_USE_CELLS=$(FLOW_DONT_USE)'
+ORFS_ECO       = $(ORFS_ECO_BASE) NUM_CORES=$(FLOW_CORES_EARLY)
+ORFS_ECO_LATE  = $(ORFS_ECO_BASE) NUM_CORES=$(FLOW_CORES_LATE)
+
+ECO_START_DB    := $(FLOW_RESULTS)/6_final.odb
+ECO_FINAL_DB    := $(ECO_RESULTS)/6_final.odb
+ECO_FINAL_SPEF  := $(ECO_RESULTS)/6_final.spef
+ECO_NETLIST     := $(ECO_RESULTS)/6_final.v
+ECO_CHAIN_FILE  := $(ECO_RESULTS)/scan_chains.txt
+
+.PHONY: eco1-src eco1-synth eco1-synth-run eco1-patch-netlist eco1-patch-netlist-run eco1-patch eco1-func eco1-shift \
+        eco1-route eco1-route-run eco1-final eco1-final-run release1-check
+
+# ------------------------------------------------------------------------------
+# Patched sources and their synthesis
+# ------------------------------------------------------------------------------
+
+# The copy is made anew each time. Later stages are keyed on content, so a
+# new copy with the same content reruns nothing.
+eco1-src:
+	rm -rf $(ECO_SRC).new
+	mkdir -p $(ECO_SRC).new
+	cp -r $(FLOW_ROOT)/rtl $(FLOW_ROOT)/tb $(ECO_SRC).new/
+	cd $(ECO_SRC).new && patch -p1 --no-backup-if-mismatch --forward < $(ECO_PATCH_FILE)
+	rm -rf $(ECO_SRC)
+	mv $(ECO_SRC).new $(ECO_SRC)
+
+ECO_SYNTH_INPUTS = $(ECO_SRC)/rtl/*.sv $(FLOW_ROOT)/constraints/func.sdc \
+                   $(FLOW_CONFIG) $(FLOW_MK_DIR)/flow.mk
+
+eco1-synth: eco1-src
+	$(ECO_STAGE) $(ECO_KEYS)/synth.key "$(ECO_RESULTS)/1_2_yosys.v" "$(ECO_SYNTH_INPUTS)" \
+	  $(MAKE) --no-print-directory eco1-synth-run
+
+# A synthesis that is not reused starts from an empty flow folder, so that
+# ORFS, which goes by dates, cannot keep a netlist of other sources.
+eco1-synth-run:
+	rm -rf $(ECO_FLOW)
+	$(ORFS_ECO) 'VERILOG_FILES=$(wildcard $(ECO_SRC)/rtl/*.sv)' synth
+
+# The patch logic alone, mapped onto the cells that the patch stage places
+eco1-patch-netlist:
+	$(ECO_STAGE) $(ECO_KEYS)/patch_netlist.key "$(ECO_PATCH)/peak_floor_patch.json" \
+	  "$(ECO_DIR)/peak_floor_patch.sv $(ECO_DIR)/patch_synth.tcl" \
+	  $(MAKE) --no-print-directory eco1-patch-netlist-run
+
+eco1-patch-netlist-run:
+	mkdir -p $(ECO_PATCH)
+	env PATCH_SOURCE=$(ECO_DIR)/peak_floor_patch.sv PATCH_DIR=$(ECO_PATCH) \
+	  PLATFORM_LIB_DIR=$(FLOW_HOME)/platforms/asap7/lib/NLDM TMPDIR=/tmp \
+	  yosys -q -c $(ECO_DIR)/patch_synth.tcl -l $(ECO_PATCH)/synth.log
+
+# ------------------------------------------------------------------------------
+# ECO stages on the routed database
+# ------------------------------------------------------------------------------
+
+ECO_PATCH_INPUTS = $(ECO_START_DB) $(FLOW_RESULTS)/scan_chains.txt \
+                   $(ECO_PATCH)/peak_floor_patch.json $(ECO_RESULTS)/1_2_yosys.v \
+                   $(ECO_DIR)/eco1_patch.tcl $(ECO_DIR)/eco1_common.tcl
+
+eco1-patch: flow-final eco1-synth eco1-patch-netlist
+	$(ECO_STAGE) $(ECO_KEYS)/patch.key \
+	  "$(ECO_RESULTS)/5_5_eco1_patch.odb $(ECO_RESULTS)/scan_chains.txt $(ECO_WORK)/cells_patch.txt" \
+	  "$(ECO_PATCH_INPUTS)" \
+	  env ECO_START_DB=$(ECO_START_DB) ECO_PATCH_JSON=$(ECO_PATCH)/peak_floor_patch.json \
+	    ECO_SYNTH_NETLIST=$(ECO_RESULTS)/1_2_yosys.v ECO_CHAINS_IN=$(FLOW_RESULTS)/scan_chains.txt \
+	    ECO_CHAINS_OUT=$(ECO_RESULTS)/scan_chains.txt ECO_CELLS_OUT=$(ECO_WORK)/cells_patch.txt \
+	  $(ORFS_ECO_LATE) run RUN_SCRIPT=$(ECO_DIR)/eco1_patch.tcl RUN_LOG_NAME_STEM=5_5_eco1_patch
+
+ECO_REPAIR_ENV = SHIFT_SDC=$(FLOW_ROOT)/constraints/shift.sdc ECO_REPAIR_HOLD_MARGIN=10
+
+eco1-func: eco1-patch
+	$(ECO_STAGE) $(ECO_KEYS)/func.key \
+	  "$(ECO_RESULTS)/5_6_eco1_func.odb $(ECO_WORK)/cells_func.txt" \
+	  "$(ECO_RESULTS)/5_5_eco1_patch.odb $(ECO_WORK)/cells_patch.txt $(ECO_DIR)/eco1_repair.tcl $(ECO_DIR)/eco1_common.tcl" \
+	  env $(ECO_REPAIR_ENV) ECO_MODE=func ECO_INPUT_DB=$(ECO_RESULTS)/5_5_eco1_patch.odb \
+	    ECO_OUTPUT_DB=$(ECO_RESULTS)/5_6_eco1_func.odb \
+	    ECO_CELLS_FILE=$(ECO_WORK)/cells_patch.txt ECO_CELLS_OUT=$(ECO_WORK)/cells_func.txt \
+	  $(ORFS_ECO_LATE) run RUN_SCRIPT=$(ECO_DIR)/eco1_repair.tcl RUN_LOG_NAME_STEM=5_6_eco1_func
+
+eco1-shift: eco1-func
+	$(ECO_STAGE) $(ECO_KEYS)/shift.key \
+	  "$(ECO_RESULTS)/5_7_eco1_shift.odb $(ECO_WORK)/cells_shift.txt" \
+	  "$(ECO_RESULTS)/5_6_eco1_func.odb $(ECO_WORK)/cells_func.txt $(ECO_DIR)/eco1_repair.tcl $(ECO_DIR)/eco1_common.tcl $(FLOW_ROOT)/constraints/shift.sdc" \
+	  env $(ECO_REPAIR_ENV) ECO_MODE=shift ECO_INPUT_DB=$(ECO_RESULTS)/5_6_eco1_func.odb \
+	    ECO_OUTPUT_DB=$(ECO_RESULTS)/5_7_eco1_shift.odb \
+	    ECO_CELLS_FILE=$(ECO_WORK)/cells_func.txt ECO_CELLS_OUT=$(ECO_WORK)/cells_shift.txt \
+	  $(ORFS_ECO_LATE) run RUN_SCRIPT=$(ECO_DIR)/eco1_repair.tcl RUN_LOG_NAME_STEM=5_7_eco1_shift
+
+eco1-route: eco1-shift
+	$(ECO_STAGE) $(ECO_KEYS)/route.key "$(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc" \
+	  "$(ECO_RESULTS)/5_7_eco1_shift.odb $(FLOW_RESULTS)/5_route.sdc $(ECO_DIR)/eco1_route.tcl" \
+	  $(MAKE) --no-print-directory eco1-route-run
+
+eco1-route-run:
+	env ECO_INPUT_DB=$(ECO_RESULTS)/5_7_eco1_shift.odb ECO_OUTPUT_DB=$(ECO_RESULTS)/5_route.odb \
+	  $(ORFS_ECO_LATE) run RUN_SCRIPT=$(ECO_DIR)/eco1_route.tcl RUN_LOG_NAME_STEM=5_8_eco1_route
+	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+
+# ------------------------------------------------------------------------------
+# Final files of ECO 1
+# ------------------------------------------------------------------------------
+
+# The ORFS steps of the final stage run one by one on the ECO's flow folder,
+# as for release 1.0 (flow/finish.mk).
+ECO_FINAL_FILES := $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v \
+                   $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.gds
+
+eco1-final: eco1-route
+	$(ECO_STAGE) $(ECO_KEYS)/final.key "$(ECO_FINAL_FILES)" \
+	  "$(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc $(FLOW_CONFIG) $(MERGE_INPUTS)" \
+	  $(MAKE) --no-print-directory eco1-final-run
+
+eco1-final-run:
+	rm -f $(ECO_RESULTS)/6_*
+	$(ORFS_ECO_LATE) do-6_1_fill
+	cp $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS_ECO_LATE) do-6_report
+	cp $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS_ECO_LATE) do-klayout_tech
+	$(ORFS_ECO_LATE) do-klayout
+	$(ORFS_ECO_LATE) do-gds-merged
+	cp $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds
+
+# ------------------------------------------------------------------------------
+# Release 1.0 stays as built
+# ------------------------------------------------------------------------------
+
+# The ECO reads the release 1.0 database and never writes it. This check
+# compares the database that make built with the hash of release 1.0.
+release1-check: flow-final
+	cd $(FLOW_RESULTS) && sha256sum --check $(RELEASE1_SHA)
