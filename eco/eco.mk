@@ -36,7 +36,7 @@ ECO_NETLIST     := $(ECO_RESULTS)/6_final.v
 ECO_CHAIN_FILE  := $(ECO_RESULTS)/scan_chains.txt
 
 .PHONY: eco1-src eco1-synth eco1-synth-run eco1-patch-netlist eco1-patch-netlist-run eco1-patch eco1-func eco1-shift \
-        eco1-route eco1-route-run eco1-final eco1-final-run release1-check
+        eco1-route eco1-route-run eco1-final eco1-final-run release1-check release1-check-selftest
 
 # ------------------------------------------------------------------------------
 # Patched sources and their synthesis
@@ -154,6 +154,16 @@ eco1-final-run:
 # ------------------------------------------------------------------------------
 
 # The ECO reads the release 1.0 database and never writes it. This check
-# compares the database that make built with the hash of release 1.0.
+# compares the database that make built with the hash of release 1.0, which
+# is sha256sum's output for the final database of run release1.
 release1-check: flow-final
 	cd $(FLOW_RESULTS) && sha256sum --check $(RELEASE1_SHA)
+
+# The same comparison against a hash with its first digit changed must fail.
+release1-check-selftest: flow-final
+	mkdir -p $(ECO_WORK)
+	sed -E 's/^0/1/; t; s/^[1-9a-f]/0/' $(RELEASE1_SHA) > $(ECO_WORK)/release1_wrong.sha256
+	cd $(FLOW_RESULTS) && if sha256sum --check $(ECO_WORK)/release1_wrong.sha256; then \
+	  echo "FAIL: the release 1.0 hash check passed a wrong hash"; exit 1; \
+	fi
+	@echo "PASS: the release 1.0 hash check rejects a wrong hash"
