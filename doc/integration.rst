@@ -271,13 +271,18 @@ A typical gap is programmed as follows:
 
 1. Write NEW_ACCUM to COMMAND when a new cell search begins.
 2. Write DFE_GAIN, DOPPLER_BASE, DOPPLER_STEP, ENERGY_SHIFT, STATE_WORDS,
-   TIMING_ADV and PHASE_ADV.
+   TIMING_ADV and PHASE_ADV, and from release 1.1 PEAK_FLOOR.
 3. Write GAP_START, GAP_LENGTH, WIN_START0 to 3 and WINDOW_MASK, then ARM.
 4. On ``results_irq``, read REPORT_STATUS, PEAK0 to PEAK3, STAMP0 to STAMP3
    and SEARCH_CYCLES, then write IRQ_CLEAR.
 
 The gap must last at least the last window's start plus 147,616 core_clk
 cycles, or that window is reported as MISSED.
+
+From release 1.1, PEAK_FLOOR (0x16) keeps candidates below its value out of
+the peak list, so a report can hold fewer than four valid entries. It is
+taken with the other search parameters when the search starts, so a write
+during a search applies from the next one. A ring reset clears it to 0.
 
 7 Scan
 ======
@@ -286,32 +291,35 @@ Every flop is in one of 16 chains, and chain n runs from ``scan_in[n]`` to
 ``scan_out[n]``. Each chain stays within one clock domain, so no lockup latch
 is used. The flops are SDFH cells, whose only output is QN, so a chain of odd
 length returns its data inverted. ``scan_en`` high shifts the chains and
-opens every clock gate. The chains of release 1.0 are listed below.
+opens every clock gate. The chains of release 1.0 are listed below, with
+their lengths in release 1.1, where ECO 1 added 16 flops to each of chains
+1, 3 and 15.
 
-.. table:: Scan chains, release 1.0
+.. table:: Scan chains, release 1.0 and 1.1
 
-   =====  ============================  ========  =====
-   Chain  Ports                         Domain    Flops
-   =====  ============================  ========  =====
-   0      scan_in[0], scan_out[0]       core_clk  766
-   1      scan_in[1], scan_out[1]       core_clk  766
-   2      scan_in[2], scan_out[2]       core_clk  767
-   3      scan_in[3], scan_out[3]       core_clk  766
-   4      scan_in[4], scan_out[4]       core_clk  766
-   5      scan_in[5], scan_out[5]       core_clk  767
-   6      scan_in[6], scan_out[6]       core_clk  766
-   7      scan_in[7], scan_out[7]       core_clk  766
-   8      scan_in[8], scan_out[8]       core_clk  767
-   9      scan_in[9], scan_out[9]       core_clk  766
-   10     scan_in[10], scan_out[10]     core_clk  767
-   11     scan_in[11], scan_out[11]     dfe_clk   641
-   12     scan_in[12], scan_out[12]     dfe_clk   642
-   13     scan_in[13], scan_out[13]     dfe_clk   642
-   14     scan_in[14], scan_out[14]     dfe_clk   642
-   15     scan_in[15], scan_out[15]     ring_clk  814
-   =====  ============================  ========  =====
+   =====  ============================  ========  ===========  ===========
+   Chain  Ports                         Domain    Flops, 1.0   Flops, 1.1
+   =====  ============================  ========  ===========  ===========
+   0      scan_in[0], scan_out[0]       core_clk  766          766
+   1      scan_in[1], scan_out[1]       core_clk  766          782
+   2      scan_in[2], scan_out[2]       core_clk  767          767
+   3      scan_in[3], scan_out[3]       core_clk  766          782
+   4      scan_in[4], scan_out[4]       core_clk  766          766
+   5      scan_in[5], scan_out[5]       core_clk  767          767
+   6      scan_in[6], scan_out[6]       core_clk  766          766
+   7      scan_in[7], scan_out[7]       core_clk  766          766
+   8      scan_in[8], scan_out[8]       core_clk  767          767
+   9      scan_in[9], scan_out[9]       core_clk  766          766
+   10     scan_in[10], scan_out[10]     core_clk  767          767
+   11     scan_in[11], scan_out[11]     dfe_clk   641          641
+   12     scan_in[12], scan_out[12]     dfe_clk   642          642
+   13     scan_in[13], scan_out[13]     dfe_clk   642          642
+   14     scan_in[14], scan_out[14]     dfe_clk   642          642
+   15     scan_in[15], scan_out[15]     ring_clk  814          830
+   =====  ============================  ========  ===========  ===========
 
-The chains hold 11,811 flops, and a full load takes 814 shift cycles.
+The chains hold 11,811 flops in release 1.0 and 11,859 in release 1.1, and
+a full load takes 814 and 830 shift cycles.
 
 8 Keep-out and layers
 =====================

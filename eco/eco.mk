@@ -36,7 +36,7 @@ ECO_NETLIST     := $(ECO_RESULTS)/6_final.v
 ECO_CHAIN_FILE  := $(ECO_RESULTS)/scan_chains.txt
 
 .PHONY: eco1-src eco1-synth eco1-synth-run eco1-patch-netlist eco1-patch-netlist-run eco1-patch eco1-func eco1-shift \
-        eco1-route eco1-route-run eco1-final eco1-final-run release1-check release1-check-selftest
+        eco1-route eco1-route-run eco1-final eco1-final-run release1-check release1-check-selftest survivor-proofs-eco1
 
 # ------------------------------------------------------------------------------
 # Patched sources and their synthesis
@@ -167,3 +167,19 @@ release1-check-selftest: flow-final
 	  echo "FAIL: the release 1.0 hash check passed a wrong hash"; exit 1; \
 	fi
 	@echo "PASS: the release 1.0 hash check rejects a wrong hash"
+
+# ------------------------------------------------------------------------------
+# Survivor proofs on the patched RTL
+# ------------------------------------------------------------------------------
+
+# The sign-off mutant draw of ECO 1 leaves the same three survivors as release
+# 1.0 (2, 19, and the ring node's energy acknowledge reset, drawn as 99). The
+# SBY proofs of two of them run again on the patched ring node, core
+# registers and serving state.
+survivor-proofs-eco1: eco1-src
+	rm -rf $(ECO_WORK)/survivor_proofs
+	mkdir -p $(ECO_WORK)/survivor_proofs
+	sed -e 's|^\.\./\.\./rtl/|$(ECO_SRC)/rtl/|' -e 's|^\.\./\.\./tb/|$(FLOW_ROOT)/tb/|' \
+	    -e 's|^\([a-z_]*\.sv\)$$|$(FLOW_ROOT)/tests/cases/\1|' \
+	    $(FLOW_ROOT)/tests/cases/survivor_proofs.sby > $(ECO_WORK)/survivor_proofs/survivor_proofs.sby
+	cd $(ECO_WORK)/survivor_proofs && sby -f -j 2 --prefix survivor survivor_proofs.sby

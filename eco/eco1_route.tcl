@@ -4,10 +4,13 @@
 # ==============================================================================
 
 # The earlier ECO stages took the wires off every net whose pins changed, so
-# the nets to route are the signal nets without wires. Global routing gives
-# guides to every net, and the guides of all other nets are then dropped:
-# the detailed router routes only nets with guides and keeps the wires of
-# the rest as they are.
+# the nets to route are the signal nets without wires. Every other signal
+# net keeps its wire and is held for the detailed router as a special net,
+# whose shapes are fixed obstacles, with a copy of its shapes as special
+# wires. With the held nets left as ordinary routed nets without guides, the
+# router kept their wires but swept them in every worker of every iteration
+# (17 min an iteration, 2,883 violations after the first). Global routing
+# then gives guides to the open nets only.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -20,39 +23,72 @@ set_global_routing_layer_adjustment \
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # ------------------------------------------------------------------------------
-# Nets to route
+# Nets to route and nets held
 # ------------------------------------------------------------------------------
 
-set to_route [dict create]
-set kept 0
+set to_route {}
+set held     {}
 foreach net [$block getNets] {
-  if { [$net getSigType] in {POWER GROUND} } {
+  if { [$net getSigType] in {POWER GROUND} || [$net isSpecial] } {
     continue
   }
-  if { [$net getWire] == "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
-    dict set to_route [$net getName] 1
-  } else {
-    incr kept
+  if { [$net getWire] != "NULL" } {
+    lappend held $net
+  } elseif { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+    lappend to_route $net
   }
 }
-utl::info FLW 8140 "[dict size $to_route] nets to route, $kept nets keep their wires."
+utl::info FLW 8140 "[llength $to_route] nets to route, [llength $held] nets keep their wires."
 
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco1.rpt -verbose
-
-set cleared 0
-foreach net [$block getNets] {
-  if { ![dict exists $to_route [$net getName]] && [llength [$net getGuides]] > 0 } {
-    $net clearGuides
-    incr cleared
+# Each held net gets special wires that copy its wire shape by shape, vias
+# included, and is marked special. Its own wire is left as it is.
+proc hold_net { net } {
+  set swire  [odb::dbSWire_create $net ROUTED]
+  set walker [odb::new_dbWirePathItr]
+  set path   [odb::new_dbWirePath]
+  set step   [odb::new_dbWirePathShape]
+  $walker begin [$net getWire]
+  while { [$walker getNextPath $path] } {
+    while { [$walker getNextShape $step] } {
+      set shape [odb::dbWirePathShape_shape_get $step]
+      if { [$shape isVia] } {
+        set point [odb::dbWirePathShape_point_get $step]
+        set via   [$shape getTechVia]
+        if { $via == "NULL" } {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via [$point x] [$point y] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] \
+          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
   }
+  odb::delete_dbWirePathItr $walker
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathShape $step
+  $net setSpecial
 }
-utl::info FLW 8141 "Guides dropped from $cleared nets with wires."
+
+foreach net $held {
+  $net clearGuides
+  hold_net $net
+}
 
 # ------------------------------------------------------------------------------
-# Detailed routing and fill
+# Routing of the open nets
 # ------------------------------------------------------------------------------
 
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco1.rpt -allow_congestion -verbose
 detailed_route -output_drc $::env(REPORTS_DIR)/5_8_eco1_route_drc.rpt -verbose 1
+
+# The held nets become ordinary nets again, with their own wires.
+foreach net $held {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+}
 if { ![design_is_routed] } {
   utl::error FLW 8142 "Nets are left unrouted after the ECO route."
 }
