@@ -116,12 +116,24 @@ eco1-shift: eco1-func
 
 eco1-route: eco1-shift
 	$(ECO_STAGE) $(ECO_KEYS)/route.key "$(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc" \
-	  "$(ECO_RESULTS)/5_7_eco1_shift.odb $(FLOW_RESULTS)/5_route.sdc $(ECO_DIR)/eco1_route.tcl" \
+	  "$(ECO_RESULTS)/5_7_eco1_shift.odb $(ECO_WORK)/cells_shift.txt $(FLOW_RESULTS)/5_route.sdc \
+	   $(ECO_DIR)/eco1_route.tcl $(ECO_DIR)/splice_routes.py $(ECO_DIR)/eco1_route_merge.tcl" \
 	  $(MAKE) --no-print-directory eco1-route-run
 
+# The router works on a scratch copy, and the routed database is built from
+# the incoming DEF with the wiring of the routed nets spliced in.
 eco1-route-run:
-	env ECO_INPUT_DB=$(ECO_RESULTS)/5_7_eco1_shift.odb ECO_OUTPUT_DB=$(ECO_RESULTS)/5_route.odb \
+	rm -f $(ECO_RESULTS)/5_8_eco1_*.def $(ECO_RESULTS)/5_route.odb
+	env ECO_INPUT_DB=$(ECO_RESULTS)/5_7_eco1_shift.odb ECO_CELLS_FILE=$(ECO_WORK)/cells_shift.txt \
+	  ECO_DEF_IN=$(ECO_RESULTS)/5_8_eco1_in.def ECO_DEF_ROUTED=$(ECO_RESULTS)/5_8_eco1_routed.def \
+	  ECO_ROUTED_NETS=$(ECO_WORK)/routed_nets.txt \
 	  $(ORFS_ECO_LATE) run RUN_SCRIPT=$(ECO_DIR)/eco1_route.tcl RUN_LOG_NAME_STEM=5_8_eco1_route
+	test -f $(ECO_RESULTS)/5_8_eco1_routed.def
+	$(PYTHON) $(ECO_DIR)/splice_routes.py $(ECO_RESULTS)/5_8_eco1_in.def $(ECO_RESULTS)/5_8_eco1_routed.def \
+	  $(ECO_WORK)/routed_nets.txt $(ECO_RESULTS)/5_8_eco1_spliced.def
+	env ECO_DEF_SPLICED=$(ECO_RESULTS)/5_8_eco1_spliced.def ECO_OUTPUT_DB=$(ECO_RESULTS)/5_route.odb \
+	  $(ORFS_ECO_LATE) run RUN_SCRIPT=$(ECO_DIR)/eco1_route_merge.tcl RUN_LOG_NAME_STEM=5_9_eco1_merge
+	test -f $(ECO_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 
 # ------------------------------------------------------------------------------
