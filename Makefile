@@ -177,7 +177,7 @@ picture: $(FINAL_TARGET)
 signoff:
 	$(MAKE) flow-final
 	status=0; \
-	$(MAKE) release1-check || status=1; \
+	$(MAKE) release1-check release1-check-selftest || status=1; \
 	$(MAKE) eco1-final || exit 1; \
 	$(MAKE) signoff-run-eco1 || status=1; \
 	$(MAKE) -j 2 -k own-checks own-checks-selftest CHECK_RELEASE=1.1 || status=1; \

@@ -68,12 +68,12 @@ eco1-synth-run:
 # The patch logic alone, mapped onto the cells that the patch stage places
 eco1-patch-netlist:
 	$(ECO_STAGE) $(ECO_KEYS)/patch_netlist.key "$(ECO_PATCH)/peak_floor_patch.json" \
-	  "$(ECO_DIR)/peak_floor_patch.sv $(ECO_DIR)/patch_synth.tcl" \
+	  "$(ECO_DIR)/peak_floor_patch.sv $(ECO_DIR)/peak_floor_entry_select.sv $(ECO_DIR)/patch_synth.tcl" \
 	  $(MAKE) --no-print-directory eco1-patch-netlist-run
 
 eco1-patch-netlist-run:
 	mkdir -p $(ECO_PATCH)
-	env PATCH_SOURCE=$(ECO_DIR)/peak_floor_patch.sv PATCH_DIR=$(ECO_PATCH) \
+	env 'PATCH_SOURCE=$(ECO_DIR)/peak_floor_patch.sv $(ECO_DIR)/peak_floor_entry_select.sv' PATCH_DIR=$(ECO_PATCH) \
 	  PLATFORM_LIB_DIR=$(FLOW_HOME)/platforms/asap7/lib/NLDM TMPDIR=/tmp \
 	  yosys -q -c $(ECO_DIR)/patch_synth.tcl -l $(ECO_PATCH)/synth.log
 
@@ -94,7 +94,10 @@ eco1-patch: flow-final eco1-synth eco1-patch-netlist
 	    ECO_CHAINS_OUT=$(ECO_RESULTS)/scan_chains.txt ECO_CELLS_OUT=$(ECO_WORK)/cells_patch.txt \
 	  $(ORFS_ECO_LATE) run RUN_SCRIPT=$(ECO_DIR)/eco1_patch.tcl RUN_LOG_NAME_STEM=5_5_eco1_patch
 
-ECO_REPAIR_ENV = SHIFT_SDC=$(FLOW_ROOT)/constraints/shift.sdc ECO_REPAIR_HOLD_MARGIN=10
+# Repair works on placement parasitics, which read the entry paths of the
+# peak list 32 ps better than extraction did, so setup is repaired 30 ps past
+# zero and hold 10 ps past zero.
+ECO_REPAIR_ENV = SHIFT_SDC=$(FLOW_ROOT)/constraints/shift.sdc ECO_REPAIR_SETUP_MARGIN=30 ECO_REPAIR_HOLD_MARGIN=10
 
 eco1-func: eco1-patch
 	$(ECO_STAGE) $(ECO_KEYS)/func.key \

@@ -105,7 +105,7 @@ foreach inst [$block getInsts] {
 
 if { $mode eq "func" } {
   repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
-  repair_timing -setup -skip_pin_swap -skip_gate_cloning -verbose
+  repair_timing -setup -setup_margin $::env(ECO_REPAIR_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -verbose
 }
 repair_timing -hold -hold_margin $::env(ECO_REPAIR_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning -verbose
 detailed_placement

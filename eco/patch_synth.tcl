@@ -30,8 +30,10 @@ foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*} {
   lappend dont_use -dont_use $pattern
 }
 
-read_verilog -sv $source
-synth -top peak_floor_patch -flatten
+foreach file $source {
+  read_verilog -sv $file
+}
+synth -top peak_floor_patch
 
 # The new flops take the names of the registers that they hold.
 splitnets
@@ -44,9 +46,13 @@ set liberty_args {}
 foreach lib $libs {
   lappend liberty_args -liberty $lib
 }
-# Area mapping gives each peak-list entry a single AO22 between its old next
-# state and its D pin, with the hold select shared.
-abc -script "+strash;dch,-f;amap;topo" {*}$dont_use {*}$liberty_args
+# The entry selects are mapped for area, so that each peak-list entry gets a
+# single AO22 between its old next state and its D pin. The rest is mapped
+# for delay: an area-mapped floor compare was a chain of 12 gates, and the
+# entry select, with its fanout of 116, missed setup by 44.8 ps at SS.
+abc -script "+strash;dch,-f;amap;topo" {*}$dont_use {*}$liberty_args peak_floor_entry_select
+abc -D 100 {*}$dont_use {*}$liberty_args peak_floor_patch
+flatten
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 stat {*}$liberty_args

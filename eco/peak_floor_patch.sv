@@ -161,6 +161,11 @@ module peak_floor_patch (
   assign below_floor  = ~candidate_energy_n < search_floor;
   assign entries_hold = below_floor && !core_reset && search_start_n;
 
-  assign entry_patched = entries_hold ? ~entry_n : entry_next;
+  peak_floor_entry_select u_entry_select (
+    .hold          (entries_hold),
+    .entry_n       (entry_n),
+    .entry_next    (entry_next),
+    .entry_patched (entry_patched)
+  );
 
 endmodule
