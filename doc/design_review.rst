@@ -194,3 +194,39 @@ Its findings are listed below.
    E8    minor     The bench used 0x16 as an unmapped    0x17 takes its place; 0x16 joins  bench runs ``ring_frames`` and
                    address and expected ERR              the bench's register tables       ``peak_floor``
    ====  ========  ====================================  ================================  ==================================
+
+The state of each covering test or run of ECO 1 is given below. The bench
+runs are those of the ECO's sign-off configuration on the patched RTL
+(``make bench-eco1``, in CI), which passed 15 of 15 items with the runs
+``peak_floor`` and ``peak_floor_sweep`` added to the eight of release 1.0.
+
+.. table:: Results of the ECO 1 review
+
+   ====  =================================================================
+   ID    Result
+   ====  =================================================================
+   E1    bench run ``ring_frames`` writes 0x16 with random data and all
+         ones and reads back the low 16 bits (ACK); it fails on the
+         release 1.0 RTL, where 0x16 answers ERR
+   E2    bench run ``peak_floor`` writes the floor during the first and
+         the last window of a search and checks that the report uses the
+         old floor and the next search the new one
+   E3    bench run ``peak_floor`` checks the floor after a ring reset in
+         a gap (0, full list) and after a write that follows the reset
+   E4    ``make model`` runs nine floor cases, each shown to fail on a
+         faulty model; the specification's section 6.5 and the interface
+         carry the rule
+   E5    ``make release1-check`` passes on the start database, the ECO's
+         frozen figures are given in *Run eco1: peak-list floor on
+         release 1.0*, and the scan shift runs through the new chain
+         lengths
+   E6    the floor compare was first mapped for area and missed setup by
+         44.8 ps at SS on extracted wires; it is mapped for delay since,
+         with the result given in the run record
+   E7    the eight bench runs of release 1.0 pass on the patched RTL;
+         with PEAK_FLOOR written to 0 before each gap (plusarg
+         ``+peak_floor_zero``, run once with Verilator outside the
+         sign-off configuration) they pass too
+   E8    bench runs ``ring_frames`` and ``peak_floor`` pass; 0x17 is the
+         unmapped example
+   ====  =================================================================

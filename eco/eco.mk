@@ -36,7 +36,7 @@ ECO_NETLIST     := $(ECO_RESULTS)/6_final.v
 ECO_CHAIN_FILE  := $(ECO_RESULTS)/scan_chains.txt
 
 .PHONY: eco1-src eco1-synth eco1-synth-run eco1-patch-netlist eco1-patch-netlist-run eco1-patch eco1-func eco1-shift \
-        eco1-route eco1-route-run eco1-final eco1-final-run release1-check release1-check-selftest survivor-proofs-eco1
+        eco1-route eco1-route-run eco1-timing eco1-timing-run eco1-final eco1-final-run release1-check release1-check-selftest survivor-proofs-eco1
 
 # ------------------------------------------------------------------------------
 # Patched sources and their synthesis
@@ -118,7 +118,7 @@ eco1-shift: eco1-func
 	  $(ORFS_ECO_LATE) run RUN_SCRIPT=$(ECO_DIR)/eco1_repair.tcl RUN_LOG_NAME_STEM=5_7_eco1_shift
 
 eco1-route: eco1-shift
-	$(ECO_STAGE) $(ECO_KEYS)/route.key "$(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc" \
+	$(ECO_STAGE) $(ECO_KEYS)/route.key "$(ECO_RESULTS)/5_9_eco1_merged.odb" \
 	  "$(ECO_RESULTS)/5_7_eco1_shift.odb $(ECO_WORK)/cells_shift.txt $(FLOW_RESULTS)/5_route.sdc \
 	   $(ECO_DIR)/eco1_route.tcl $(ECO_DIR)/splice_routes.py $(ECO_DIR)/eco1_route_merge.tcl" \
 	  $(MAKE) --no-print-directory eco1-route-run
@@ -126,7 +126,7 @@ eco1-route: eco1-shift
 # The router works on a scratch copy, and the routed database is built from
 # the incoming DEF with the wiring of the routed nets spliced in.
 eco1-route-run:
-	rm -f $(ECO_RESULTS)/5_8_eco1_*.def $(ECO_RESULTS)/5_route.odb
+	rm -f $(ECO_RESULTS)/5_8_eco1_*.def $(ECO_RESULTS)/5_9_eco1_merged.odb
 	env ECO_INPUT_DB=$(ECO_RESULTS)/5_7_eco1_shift.odb ECO_CELLS_FILE=$(ECO_WORK)/cells_shift.txt \
 	  ECO_DEF_IN=$(ECO_RESULTS)/5_8_eco1_in.def ECO_DEF_ROUTED=$(ECO_RESULTS)/5_8_eco1_routed.def \
 	  ECO_ROUTED_NETS=$(ECO_WORK)/routed_nets.txt \
@@ -134,8 +134,21 @@ eco1-route-run:
 	test -f $(ECO_RESULTS)/5_8_eco1_routed.def
 	$(PYTHON) $(ECO_DIR)/splice_routes.py $(ECO_RESULTS)/5_8_eco1_in.def $(ECO_RESULTS)/5_8_eco1_routed.def \
 	  $(ECO_WORK)/routed_nets.txt $(ECO_RESULTS)/5_8_eco1_spliced.def
-	env ECO_DEF_SPLICED=$(ECO_RESULTS)/5_8_eco1_spliced.def ECO_OUTPUT_DB=$(ECO_RESULTS)/5_route.odb \
+	env ECO_DEF_SPLICED=$(ECO_RESULTS)/5_8_eco1_spliced.def ECO_OUTPUT_DB=$(ECO_RESULTS)/5_9_eco1_merged.odb \
 	  $(ORFS_ECO_LATE) run RUN_SCRIPT=$(ECO_DIR)/eco1_route_merge.tcl RUN_LOG_NAME_STEM=5_9_eco1_merge
+	test -f $(ECO_RESULTS)/5_9_eco1_merged.odb
+
+# Setup of the changed paths on extracted wires, by swaps that keep every
+# footprint (eco1_timing.tcl)
+eco1-timing: eco1-route
+	$(ECO_STAGE) $(ECO_KEYS)/timing.key "$(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc" \
+	  "$(ECO_RESULTS)/5_9_eco1_merged.odb $(FLOW_RESULTS)/5_route.sdc $(ECO_DIR)/eco1_timing.tcl" \
+	  $(MAKE) --no-print-directory eco1-timing-run
+
+eco1-timing-run:
+	env ECO_INPUT_DB=$(ECO_RESULTS)/5_9_eco1_merged.odb ECO_OUTPUT_DB=$(ECO_RESULTS)/5_route.odb \
+	  ECO_SPEF=$(ECO_RESULTS)/5_10_eco1_timing.spef ECO_VT_SETUP_MARGIN=5 \
+	  $(ORFS_ECO_LATE) run RUN_SCRIPT=$(ECO_DIR)/eco1_timing.tcl RUN_LOG_NAME_STEM=5_10_eco1_timing
 	test -f $(ECO_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 
@@ -148,7 +161,7 @@ eco1-route-run:
 ECO_FINAL_FILES := $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v \
                    $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.gds
 
-eco1-final: eco1-route
+eco1-final: eco1-timing
 	$(ECO_STAGE) $(ECO_KEYS)/final.key "$(ECO_FINAL_FILES)" \
 	  "$(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc $(FLOW_CONFIG) $(MERGE_INPUTS)" \
 	  $(MAKE) --no-print-directory eco1-final-run
