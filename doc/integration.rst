@@ -17,10 +17,15 @@ PLL. The DFE stream enters on the west edge, the serving-state port leaves on
 the east edge, and the register ring, the interrupt and the frame strobe are
 on the north edge. The scan port is on the south edge.
 
-The figures below come from release 1.0, the run that rebuilt the block
-from a clean checkout with ``make signoff`` and signed it off (*Run release1:
-release 1.0 from a clean checkout*). Its views are written by ``make views``
-and its clock alignment by ``make alignment``, both from the same database.
+Release 1.1 is release 1.0 with ECO 1, which adds register PEAK_FLOOR and
+the peak-list floor (*Run eco1: peak-list floor on release 1.0*). Its pins,
+outline and placement are those of release 1.0. The scan chains, hold
+buffers and clock alignment below are those of release 1.1, from its final
+database, views (``make views``) and alignment report (``make alignment``).
+Release 1.1 is not signed off: its open items are listed in section 12.
+Other figures come from release 1.0, the run that rebuilt the block from a
+clean checkout with ``make signoff`` and signed it off (*Run release1:
+release 1.0 from a clean checkout*).
 
 2 Pins
 ======
@@ -137,8 +142,8 @@ from B to A and the setup slack from A to B, taken negative, and the minimum
 of the hold slack from A to B and the setup slack from B to A.
 
 The worst slacks of the register-to-register paths between the trees are
-listed below, from the routed database and SPEF of release 1.0 with one
-corner loaded in each session (``make alignment``). A tree is named by its
+listed below, from the routed database and SPEF of release 1.1 (ECO 1, run
+eco1) with one corner loaded in each session (``make alignment``). A tree is named by its
 clock pin, so in mode ``shift`` the names stand for the three branches of the
 tester clock. The slacks already include the specification's 10 ps hold
 uncertainty and the 5% OCV derates. In mode ``func`` ring_clk is asynchronous,
@@ -152,10 +157,10 @@ The slacks of mode ``func`` are listed below in ps.
    =========  =========  ========  ========  ========  ========  ========  ========
    Launch     Capture    SS setup  SS hold   TT setup  TT hold   FF setup  FF hold
    =========  =========  ========  ========  ========  ========  ========  ========
-   core_clk   dfe_clk    505.0     65.3      573.4     44.0      608.3     29.4
-   core_clk   ring_clk   3594.9    -         3723.0    -         3794.7    -
-   dfe_clk    core_clk   610.6     62.4      689.5     35.8      734.4     14.1
-   ring_clk   core_clk   632.9     -         722.6     -         770.2     -
+   core_clk   dfe_clk    449.6     85.7      546.9     56.5      597.5     36.9
+   core_clk   ring_clk   3503.7    -         3660.3    -         3743.6    -
+   dfe_clk    core_clk   610.5     62.5      689.4     35.9      734.3     14.1
+   ring_clk   core_clk   613.1     -         702.2     -         752.6     -
    =========  =========  ========  ========  ========  ========  ========  ========
 
 The slacks of mode ``shift`` are listed below in ps.
@@ -165,10 +170,10 @@ The slacks of mode ``shift`` are listed below in ps.
    =========  =========  ========  ========  ========  ========  ========  ========
    Launch     Capture    SS setup  SS hold   TT setup  TT hold   FF setup  FF hold
    =========  =========  ========  ========  ========  ========  ========  ========
-   core_clk   dfe_clk    9600.8    65.3      9669.2    44.0      9704.1    29.4
-   core_clk   ring_clk   9391.5    39.9      9526.6    26.6      9600.7    17.1
-   dfe_clk    core_clk   9573.4    62.4      9652.3    35.8      9697.2    14.1
-   ring_clk   core_clk   9559.0    69.0      9657.3    45.9      9711.3    20.5
+   core_clk   dfe_clk    9545.4    85.7      9642.7    56.5      9693.3    36.9
+   core_clk   ring_clk   9306.7    36.3      9468.9    23.9      9553.7    14.8
+   dfe_clk    core_clk   9573.3    62.5      9652.2    35.9      9697.1    14.1
+   ring_clk   core_clk   9518.8    93.5      9619.3    52.9      9677.5    25.8
    =========  =========  ========  ========  ========  ========  ========  ========
 
 The window of each pair of pins follows from them as listed below, in ps.
@@ -178,21 +183,24 @@ The window of each pair of pins follows from them as listed below, in ps.
    ======  ======  =========  =========  ========  ========
    Mode    Corner  Pin A      Pin B      Earliest  Latest
    ======  ======  =========  =========  ========  ========
-   func    SS      core_clk   dfe_clk    -62.4     65.3
-   func    TT      core_clk   dfe_clk    -35.8     44.0
-   func    FF      core_clk   dfe_clk    -14.1     29.4
-   shift   SS      core_clk   dfe_clk    -62.4     65.3
-   shift   SS      core_clk   ring_clk   -69.0     39.9
-   shift   TT      core_clk   dfe_clk    -35.8     44.0
-   shift   TT      core_clk   ring_clk   -45.9     26.6
-   shift   FF      core_clk   dfe_clk    -14.1     29.4
-   shift   FF      core_clk   ring_clk   -20.5     17.1
+   func    SS      core_clk   dfe_clk    -62.5     85.7
+   func    TT      core_clk   dfe_clk    -35.9     56.5
+   func    FF      core_clk   dfe_clk    -14.1     36.9
+   shift   SS      core_clk   dfe_clk    -62.5     85.7
+   shift   SS      core_clk   ring_clk   -93.5     36.3
+   shift   TT      core_clk   dfe_clk    -35.9     56.5
+   shift   TT      core_clk   ring_clk   -52.9     23.9
+   shift   FF      core_clk   dfe_clk    -14.1     36.9
+   shift   FF      core_clk   ring_clk   -25.8     14.8
    ======  ======  =========  =========  ========  ========
 
 The window is narrowest at FF. There dfe_clk may reach its pin at most
-14.1 ps before and 29.4 ps after core_clk in both modes, and in mode
-``shift`` the ring_clk pin at most 20.5 ps before and 17.1 ps after the
-core_clk pin. The chip's skew between the pins, at the same edge of the PLL
+14.1 ps before and 36.9 ps after core_clk in both modes, and in mode
+``shift`` the ring_clk pin at most 25.8 ps before and 14.8 ps after the
+core_clk pin. In release 1.0 the same windows were -14.1 to +29.4 ps and
+-20.5 to +17.1 ps. ECO 1 rerouted the leaf nets that took its new flops and
+the nets around its cells, which moved the worst cross-tree paths by a few
+ps. The chip's skew between the pins, at the same edge of the PLL
 or tester clock, must fit inside these windows at every corner.
 
 4 Resets
@@ -381,9 +389,13 @@ each rail's budget must leave room for these figures.
 10 Hold buffers
 ===============
 
-The hold buffers of release 1.0 are given for each mode by launch and capture
+The hold buffers of release 1.1 are given for each mode by launch and capture
 clock and by corner, as count (n), area (um2) and share of the standard-cell
-area (%), from ``make hold-table`` on the release database.
+area (%), from ``make hold-table`` on the ECO 1 database (run eco1). ECO 1
+added no hold buffer, so they are the 1,635 buffers of release 1.0. In mode
+shift at SS one buffer counted under ring_clk to core_clk in release 1.0
+counts under core_clk to core_clk, because the worst hold path through it
+changed.
 
 The hold buffers of mode ``func`` are listed below.
 
@@ -395,8 +407,8 @@ The hold buffers of mode ``func`` are listed below.
    Launch          Capture         n      um2      %      n      um2      %      n      um2      %
    ==============  ==============  =====  =======  =====  =====  =======  =====  =====  =======  =====
    core_clk        core_clk        674    49.13    0.40   674    49.13    0.40   674    49.13    0.40
-   dfe_clk         core_clk        194    14.14    0.12   194    14.14    0.12   196    14.29    0.12
-   dfe_clk         dfe_clk         76     5.54     0.05   76     5.54     0.05   74     5.39     0.04
+   dfe_clk         core_clk        194    14.14    0.11   194    14.14    0.11   196    14.29    0.12
+   dfe_clk         dfe_clk         76     5.54     0.04   76     5.54     0.04   74     5.39     0.04
    ring_clk        ring_clk        26     1.90     0.02   26     1.90     0.02   26     1.90     0.02
    input ports     core_clk        271    19.76    0.16   271    19.76    0.16   271    19.76    0.16
    input ports     dfe_clk         259    18.88    0.15   259    18.88    0.15   259    18.88    0.15
@@ -414,11 +426,11 @@ The hold buffers of mode ``shift`` are listed below.
    ------------------------------  ---------------------  ---------------------  ---------------------
    Launch          Capture         n      um2      %      n      um2      %      n      um2      %
    ==============  ==============  =====  =======  =====  =====  =======  =====  =====  =======  =====
-   core_clk        core_clk        640    46.66    0.38   639    46.58    0.38   639    46.58    0.38
+   core_clk        core_clk        641    46.73    0.38   639    46.58    0.38   639    46.58    0.38
    core_clk        ring_clk        12     0.87     0.01   12     0.87     0.01   12     0.87     0.01
-   dfe_clk         core_clk        194    14.14    0.12   194    14.14    0.12   196    14.29    0.12
-   dfe_clk         dfe_clk         76     5.54     0.05   76     5.54     0.05   74     5.39     0.04
-   ring_clk        core_clk        121    8.82     0.07   122    8.89     0.07   122    8.89     0.07
+   dfe_clk         core_clk        194    14.14    0.11   194    14.14    0.11   196    14.29    0.12
+   dfe_clk         dfe_clk         76     5.54     0.04   76     5.54     0.04   74     5.39     0.04
+   ring_clk        core_clk        120    8.75     0.07   122    8.89     0.07   122    8.89     0.07
    ring_clk        ring_clk        3      0.22     0.00   3      0.22     0.00   3      0.22     0.00
    input ports     core_clk        298    21.72    0.18   298    21.72    0.18   298    21.72    0.18
    input ports     dfe_clk         259    18.88    0.15   259    18.88    0.15   259    18.88    0.15
@@ -431,8 +443,8 @@ A clock is named by the port whose tree clocks the register, so in mode
 counted once in every column, under the worst hold path through it, and the
 row *no hold path* holds the buffers that no hold check of mode ``func``
 crosses. In every column the total is 1,635 buffers of 119.19 um2, which is
-0.97% of the standard-cell area of 12,253.7 um2, against the limit of 8%
-(980.3 um2).
+0.97% of the standard-cell area of 12,319.9 um2 in release 1.1, against the
+limit of 8% (985.6 um2). In release 1.0 the area was 12,253.7 um2.
 
 11 Hand-off views
 =================
@@ -522,7 +534,12 @@ views of release 1.0 every check passed, for example:
 ==============
 
 The thinnest margins of release 1.0 and the assumptions behind them are
-listed below. Each figure comes from the release run.
+listed below. Each figure comes from the release run. In release 1.1 (run
+eco1) the thinnest hold margin in mode shift at FF is +1.1 ps and in mode
+func at FF +5.2 ps, the ring_clk tree is 11.9 ps ahead of core_clk's mean
+latency at FF, and the windows of section 3.1 are 51.0 (dfe_clk) and 40.6
+(ring_clk, mode ``shift``) ps wide at FF. Release 1.1 is not signed off;
+its open items stand in the project's pending list.
 
 .. table:: Known risks
 

@@ -142,10 +142,13 @@ eco1-route-run:
 # footprint (eco1_timing.tcl)
 eco1-timing: eco1-route
 	$(ECO_STAGE) $(ECO_KEYS)/timing.key "$(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc" \
-	  "$(ECO_RESULTS)/5_9_eco1_merged.odb $(FLOW_RESULTS)/5_route.sdc $(ECO_DIR)/eco1_timing.tcl" \
+	  "$(ECO_RESULTS)/5_9_eco1_merged.odb $(FLOW_RESULTS)/5_route.sdc $(ECO_DIR)/eco1_extract.tcl $(ECO_DIR)/eco1_timing.tcl" \
 	  $(MAKE) --no-print-directory eco1-timing-run
 
 eco1-timing-run:
+	env ECO_INPUT_DB=$(ECO_RESULTS)/5_9_eco1_merged.odb ECO_SPEF=$(ECO_RESULTS)/5_10_eco1_timing.spef \
+	  $(ORFS_ECO_LATE) run RUN_SCRIPT=$(ECO_DIR)/eco1_extract.tcl RUN_LOG_NAME_STEM=5_10_eco1_extract
+	test -f $(ECO_RESULTS)/5_10_eco1_timing.spef
 	env ECO_INPUT_DB=$(ECO_RESULTS)/5_9_eco1_merged.odb ECO_OUTPUT_DB=$(ECO_RESULTS)/5_route.odb \
 	  ECO_SPEF=$(ECO_RESULTS)/5_10_eco1_timing.spef ECO_VT_SETUP_MARGIN=5 \
 	  $(ORFS_ECO_LATE) run RUN_SCRIPT=$(ECO_DIR)/eco1_timing.tcl RUN_LOG_NAME_STEM=5_10_eco1_timing

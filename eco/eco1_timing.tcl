@@ -21,9 +21,10 @@ source $::env(CONSTRAINTS_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(ECO_SPEF)
+# The parasitics come from eco1_extract.tcl, which ran on the same database
+# in a session of its own: extraction in this session would rewrite the
+# wires that are written back below and drop their patches (M2 minimum area
+# and via enclosure, 22,212 and 29,228 markers in the sign-off of run eco1).
 read_spef $::env(ECO_SPEF)
 
 set masters [dict create]
@@ -67,6 +68,49 @@ for { set pass 1 } { $pass <= 5 } { incr pass } {
     }
   }
   utl::info FLW 8162 "Pass $pass: [llength $ends] endpoints below the margin, $changed cells swapped."
+  if { $changed == 0 } {
+    break
+  }
+}
+
+# Slew: the patch loads nets of release 1.0, and the reset synchronizer's
+# QN, with 23 loads, read 362 ps at SS against Liberty's 320 ps. Each net
+# with a pin over the limit gets its driver swapped to the SLVT twin, whose
+# output edge is faster on the same footprint.
+proc slew_pins { } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if { [regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin] } {
+      lappend pins $pin
+    } elseif { [string match "*VIOLATED*" $line] } {
+      utl::error FLW 8164 "Unread slew report line: $line"
+    }
+  }
+  return $pins
+}
+
+for { set pass 1 } { $pass <= 3 } { incr pass } {
+  set pins [slew_pins]
+  if { [llength $pins] == 0 } {
+    break
+  }
+  set changed 0
+  foreach pin $pins {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"]
+    if { [llength $driver] != 1 } {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set name [[$inst getMaster] getName]
+    if { [regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> base flavor] && [dict exists $slvt_masters ${base}SL] } {
+      $inst swapMaster [dict get $slvt_masters ${base}SL]
+      incr changed
+    }
+  }
+  utl::info FLW 8163 "Slew pass $pass: [llength $pins] pins over the limit, $changed drivers swapped."
   if { $changed == 0 } {
     break
   }

@@ -38,3 +38,267 @@ stage ran: 577 patch cells (48 scan flops for the three 16-bit registers,
 floor compare and the ring node's decode) and about 70 buffers for the
 fanout of the entry select and for hold, so 650 cells in all. The
 configuration's goal on cells_added is twice that, 1,300 cells.
+
+3 Stages
+========
+
+The ECO stages of the run that made the signed-off database are listed
+below. Thread counts are those that ``flow/flow.mk`` pins for the late
+stages. Wall times are read from the stage logs, and the router's peak
+memory from its own report. Release 1.0's ECO stage routed the whole design
+again in 70 min with 34 GB.
+
+.. table:: ECO 1 stages
+
+   =============================  =======  =========  ====================================
+   Stage                          Threads  Wall time  Result
+   =============================  =======  =========  ====================================
+   Synthesis of the patched RTL   8        4 min      ``files.synth``, register names
+   Patch netlist (Yosys)          1        5 s        574 cells, 48 of them flops
+   Patch (placement, scan)        12       1.5 min    430 nets of release 1.0 rewired,
+                                                      574 new nets
+   Repair, mode func              12       5.7 min    16 buffers on 3 nets, 75 patch
+                                                      cells resized (71 by Vt)
+   Repair, mode shift             12       2.5 min    nothing to repair
+   Route of the changed nets      12       18.5 min   1,710 nets, router peak 11.7 GB
+   Setup by Vt swap               12       3.5 min    104 cells to SLVT
+   Final files                    12       6 min      fill, extraction, GDS
+   =============================  =======  =========  ====================================
+
+4 Route
+=======
+
+The router of this installation keeps the wire of a net that it is not
+asked to route only while the net stays an ordinary routed net, and then
+it sweeps that wire in every worker of every iteration. In a first try
+with the 1,019 changed or new nets given guides and every other net left
+routed without guides, one iteration took 17 min on 12 threads and the
+first left 2,883 violations (908 after the second). The stage now routes a
+scratch copy in which the held nets have no wires and a pinless special net
+beside each holds a copy of its shapes as fixed obstacles. Marking the held
+nets special with their pins, the first way tried, stopped the router with
+a segmentation fault while it wrote access points
+(``dbITerm::setAccessPoint``), and a special net's own wire did not
+survive the router. The routed database is then read from the incoming DEF
+with the wiring of the routed nets spliced in (``eco/splice_routes.py``). A
+DEF round trip of the release 1.0 database alone showed no change of cell,
+net or wire in the sign-off frozen check.
+
+The patch's cells stand in sites that were filler, under the M1 and M2
+wiring of other nets, and the first route of only the changed nets stalled
+at 204 violations, mostly M2 shorts at the new cells' pins. Nets whose M1
+or M2 shapes, or vias between them, cross a patch cell are routed again
+with the changed nets (690 of them). The route then ended clean:
+
+.. code-block:: text
+
+   [INFO FLW-8140] 1710 nets to route (690 of them cross a patch cell on M1 or M2), 90418 nets keep their wires.
+   [INFO GRT-0018] Total wirelength: 26911 um
+   [INFO DRT-0199]   Number of violations = 1697.
+   [INFO DRT-0199]   Number of violations = 275.
+   [INFO DRT-0199]   Number of violations = 237.
+   [INFO DRT-0199]   Number of violations = 9.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 0.
+
+5 Setup of the changed paths
+============================
+
+The first complete ECO database missed setup by 44.8 ps at SS on extracted
+wires (own STA on the final SPEF, mode func), through an area-mapped floor
+compare of 12 gates and the buffer tree of the entry select, which feeds
+116 AO22 cells. The compare is now mapped for delay. The second database
+then missed by 42.1 ps on the entry paths of release 1.0's own compare
+logic, where each AO22 adds about 90 ps (43 ps of its own, and the load on
+the old driver) to paths that kept 43 ps. Repair on the patch's own cells
+could not win this back. The timing stage swaps the LVT and RVT cells of
+the failing paths to their SLVT twins, which keeps every footprint and
+every wire:
+
+.. code-block:: text
+
+   worst slack max -42.11
+   [INFO FLW-8162] Pass 1: 48 endpoints below the margin, 104 cells swapped.
+   worst slack max 20.15
+
+repair_timing's own Vt swap stopped with a segmentation fault in the
+global router's callback (``GlobalRouter::addDirtyNet``) on this database,
+which holds no global routes, so the stage swaps the cells itself.
+
+6 What changed
+==============
+
+The frozen table of the ECO configuration compares the final database with
+the release 1.0 database. The figures below are the sign-off frozen check's
+(run eco1) against the ECO's own targets.
+
+.. table:: Frozen figures of ECO 1
+
+   ==============  ==========  =========================================
+   Figure          Run eco1    Target
+   ==============  ==========  =========================================
+   cells_added     590         at most 1,300 (twice the estimate of 650)
+   cells_removed   0           0, the change replaces no cell
+   cells_resized   103         not bounded
+   cells_moved     0           0
+   nets_rerouted   65,243      at most 1,830 (2% of 91,538 signal nets)
+   ==============  ==========  =========================================
+
+The figure cells_resized counts the cells of release 1.0 whose master
+changed, all by the threshold-voltage swaps of the timing stage. The figure
+nets_rerouted misses its target because the timing stage extracted
+parasitics and wrote the database in one session, and extraction rewrote
+the wires of every net (section 9). Before that stage the ECO had routed
+1,710 nets again, 1,019 of them changed or new. The ports, pins, pin order, outline and
+placement of release 1.0 are unchanged (5 of 5 kept items passed). Fillers
+and decaps are not counted by the check: the patch stage takes them out and
+the route stage places them again in the sites left free.
+
+7 Timing before and after
+=========================
+
+The worst setup and hold slack of release 1.0 and of ECO 1 are listed below
+by mode and corner, in ps, from the sign-off slack check of each run.
+
+.. table:: Worst slack, release 1.0 and ECO 1 (ps)
+
+   =====  ======  ===============  =============  ===============  =============
+   Mode   Corner  Setup, 1.0       Setup, eco1    Hold, 1.0        Hold, eco1
+   =====  ======  ===============  =============  ===============  =============
+   func   SS                +20.1          +20.1            +30.1          +29.5
+   func   TT               +222.8         +224.1            +16.9          +17.4
+   func   FF               +290.3         +290.3             +5.2           +5.2
+   shift  SS              +1897.5        +1897.5             +5.1           +1.2
+   shift  TT              +1926.9        +1926.9             +5.0           +1.5
+   shift  FF              +1942.9        +1942.9             +2.2           +1.1
+   =====  ======  ===============  =============  ===============  =============
+
+8 Verdict
+=========
+
+The sign-off run of the ECO configuration
+(``signoff run signoff/ernak_mgs_eco1.toml -j 10 --out build/signoff/eco1``)
+gave the lines below.
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 148 s
+   PASS  structure    6 of 6 items passed, 164 s
+   PASS  placement    4 of 4 items passed, 181 s
+   PASS  design       14 of 14 items passed, 184 s
+   PASS  parasitics   3 of 3 items passed, 371 s
+   FAIL  electrical   11 of 13 items passed, 371 s
+   PASS  slack        36 of 36 items passed, 388 s
+   PASS  corners      11 of 11 items passed, 394 s
+   PASS  grid         7 of 7 items passed, 411 s
+   PASS  frozen       5 of 5 items passed, 462 s
+   FAIL  lvs          6 of 7 items passed, 683 s
+   PASS  crossings    10 of 10 items passed, 908 s
+   PASS  exceptions   3 of 3 items passed, 1064 s
+   PASS  clocks       16 of 16 items passed, 1065 s
+   PASS  constrained  19 of 19 items passed, 1065 s
+   PASS  sdc          22 of 22 items passed, 1065 s
+   PASS  bench        15 of 15 items passed, 1364 s
+   PASS  macros       11 of 11 items passed, 1596 s
+   PASS  equiv        6 of 6 items passed, 1803 s
+   PASS  coverage     3 of 3 items passed, 1900 s
+   PASS  power        5 of 5 items passed, 2058 s
+   PASS  ir           2 of 2 items passed, 2944 s
+   FAIL  routing      5 of 19 items passed, 3358 s
+   FAIL  drc          2 of 8 items passed, 3380 s
+   PASS  rtl          7 of 7 items passed, 3585 s
+   PASS  gatesim      20 of 20 items passed, 3637 s
+   PASS  mutants      2 of 2 items passed, 3703 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   FAIL  goals        7 of 8 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   ERROR record       0 of 1 items passed, 0 s
+   figures: bench_restore_cycles=134 bench_window_cycles=23624 synth_cells=91643 die_area_um2=38824 core_area_um2=37120 cell_area_um2=12320 wire_length_um=3.6494e+05 power_mw=66.484 period_ns=0.9042 setup_slack_ns=0.020149 hold_slack_ns=0.001139 timed_endpoints=61278 exceptions=13 excepted_endpoints=814 max_delays_ns=16.904
+   SIGNOFF FAIL ernak_mgs_eco1 (not signed off): 24 passed; failed: routing, drc, lvs, electrical, goals, record; not applicable: antenna, rebuilt, levels, faults
+
+The own checks on the ECO database (``make own-checks own-checks-selftest
+CHECK_RELEASE=1.1``) passed, with these lines among others:
+
+.. code-block:: text
+
+   SCAN PASS 16 chains, 11859 flops, 894 shift cycles, flop counts by clock and chain ends match
+   XCHECK PASS reset: no unknown control output after reset, 2684 core_clk cycles simulated
+   CLOCK PASS modes func shift, corners SS TT FF
+   HOLD PASS 1635 hold buffers, 119.19 um2, 0.97% of the standard-cell area
+   RISK PASS no negative hold slack on scan hops or SRAM inputs at FF, corners SS TT FF
+   CELL PASS SLVT 20.5% of 92391 standard cells, utilization 55.8%
+   PASS: 11859 flops are scan flops
+   PASS: 16 scan chains, each within one clock, none ending on a first stage
+
+``make views CHECK_RELEASE=1.1`` wrote the GDS, LEF, Liberty for SS, TT and
+FF, netlist, SPEF and both SDC files of the ECO database and read each back
+(READ PASS). ``make bench-eco1`` passed lock, design and bench (15 of 15)
+on the patched RTL and bench, ``make survivor-proofs-eco1`` proved the two
+survivors of release 1.0 again on the patched RTL with both controls
+failing as expected, and ``make release1-check-selftest`` failed the hash
+check on a wrong hash, as it must.
+
+9 Failed or unchecked
+=====================
+
+- Slew at SS on core_reset, the reset synchronizer's QN net, which the
+  patch loaded from 6 to 23 pins (worst 362.2 ps against 320 ps). An own
+  STA session on the final wires found no pin over the limit, and setup and
+  hold met at SS, with that flop swapped to SLVT. The swap is not in the
+  timing stage yet, so the database of this run keeps the miss.
+- LVS trace: 9 short M2 wire ends of held nets are in the database but not
+  in the GDS. The merge reads the spliced DEF into a new database, which
+  moves the end extension of a segment written with an extension of 0 and
+  drops the 146,000 RECT patches of the wiring. The frozen check, which
+  does not compare wire geometry, found no rerouted net in a DEF round trip
+  of release 1.0 alone. The routed wiring has to be written into the
+  release 1.0 database directly (with the database's wire encoder) instead.
+- The ring_clk tree is 11.9 ps ahead of core_clk's mean latency at FF,
+  against the 10 ps match, and was not retuned.
+- The release 1.0 stages were reused from the build folder of run release1
+  after the hash check. A ``make signoff`` from a clean checkout that builds
+  release 1.0 and ECO 1 in one command was not run in this session.
+- The route stage's detailed routing ran under ``make``; a fault in the
+  splice script's own check stopped the stage after the router, and the
+  splice and merge were then run by hand with the corrected script and the
+  stage key written to match, before the timing stage and the final files
+  ran under ``make`` again.
+- The ECO's peak memory was read for the router only (11.7 GB); the other
+  stages were not sampled.
+- ``+peak_floor_zero`` (every release 1.0 bench run with PEAK_FLOOR written
+  to 0) was run once outside the sign-off configuration.
+
+10 Run eco1b: corrected timing stage
+====================================
+
+The timing stage was split after run eco1: ``eco/eco1_extract.tcl``
+extracts the merged database in a session that writes only the SPEF, and
+``eco/eco1_timing.tcl`` reads that SPEF onto a fresh copy of the merged
+database, swaps cells and writes it. The stage also swaps the driver of
+each net with a pin over the slew limit to its SLVT twin. It and the final
+files ran again (77 cells swapped, among them the core reset
+synchronizer's flop), and the final DEF holds all 148,554 wiring patches
+of the merged database. A sign-off run of the checks that these changes
+touch gave:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 226 s
+   FAIL  electrical   13 of 14 items passed, 264 s
+           fail pending/slew/*: nothing fails under the pending row ernak_mgs_eco1:electrical:slew/*: remove the row
+   PASS  slack        36 of 36 items passed, 266 s
+   figures: period_ns=0.9042 setup_slack_ns=0.002212 hold_slack_ns=0.001139
+
+The goals of the ECO passed in that run: cells moved 0, cells removed 0,
+cells added 590 (at most 1,300) and nets rerouted 1,692 (at most 1,830);
+cells resized is 77. The other goals errored there only because that run
+measured no bench or outline figure, and the slew row was then taken off
+the pending list. Setup at SS is +2.2 ps, against +20.1 ps in run eco1,
+because the stage now stops swapping once its own extraction reads 5 ps of
+margin. Routing rules, DRC, LVS, power, IR, the bench and the function
+checks were not run on the database of run eco1b, so release 1.1 needs a
+full sign-off run of it.

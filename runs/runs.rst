@@ -34,6 +34,9 @@ routing (DRC is the router's count).
    close12        12     final   +21.4        0         +5.0      0      0       12,325
    close13        12     final   +20.1        0         +2.2      0      0       12,254
    release1       12     final   +20.1        0         +2.2      0      0       12,254
+   eco1a          12     eco     -44.8        -2.23     +7.2      0      0       --
+   eco1           12     eco     +20.1        0         +1.1      0      0       12,320
+   eco1b          12     eco     +2.2         0         +1.1      --     --      12,320
    =============  =====  ======  ===========  ========  ========  =====  ======  =========
 
 The records below give cause and fix for each. ``signoff.csv`` holds the
@@ -68,3 +71,11 @@ main figures of the last recorded sign-off run, written by ``signoff run
 - *release1* (``release1.rst``): release 1.0, ``make signoff`` from a clean
   checkout with the thread counts pinned, which repeated run close13 byte
   for byte, with the release run and the hand-off views.
+- *eco1a*, *eco1* and *eco1b* (``eco1.rst``): ECO 1 on the release 1.0 database,
+  whose first complete database missed setup by 44.8 ps at SS (own STA on
+  its SPEF, TNS -2.23 ns) and whose second, after the compare was mapped for
+  delay and the failing paths were swapped to SLVT, passed setup and hold
+  and went to sign-off, which failed routing rules, DRC and LVS because
+  the swap stage's extraction dropped the wiring patches; eco1b reran that
+  stage with extraction in a session of its own and passed the frozen,
+  goals, electrical and slack checks.

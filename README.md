@@ -10,7 +10,7 @@ dfe_clk and an asynchronous 250 MHz register ring.
 
 ![Routed design](runs/layout.png)
 
-The picture shows the routed block of release 1.0: the capture store's eight
+The picture shows the routed block of release 1.1 (run eco1b): the capture store's eight
 macros on the south edge, the three energy macros and the serving-state
 macro on the north edge, the PLL keep-out in the southwest corner, and the
 standard cells shaded by density and coloured by unit. Synthesis flattens
@@ -19,74 +19,121 @@ take the unit of most of their neighbours on small nets.
 
 ## Status
 
-Release 1.0. `make signoff`, run as one command with no arguments from a
-clean checkout of commit 0cbca75 into an empty build folder, rebuilt the
-design from synthesis to GDS with the routed-database ECO and ended with
-`SIGNOFF PASS ernak_mgs: 29 passed`, and every own check and self-test
-passed: scan shift, four-state reset, the clock report, hold buffers,
-shift-mode risk, cell report and floorplan rules. `signoff run --release`
-on the same database then gave `SIGNOFF PASS ernak_mgs: 29 passed` under
-the release bars. The run is recorded
-in *Run release1: release 1.0 from a clean checkout*. Its databases equal
-those of run close13 byte for byte, and its 95 sign-off figures equal
-close13's. `signoff/pending` is empty.
+Release 1.1 is release 1.0 with ECO 1, which adds register PEAK_FLOOR
+(0x16) and keeps candidates below its value out of the peak list
+(*Ernak-MGS specification*, section 6.5). ECO 1 is a scripted change of the
+routed database of release 1.0 (`eco/`): its RTL and bench change is a
+patch that make applies to a copy, and its own sign-off configuration,
+`signoff/ernak_mgs_eco1.toml`, holds the same limits, a frozen table
+against release 1.0 and the ECO's own targets. The ECO run is recorded in
+*Run eco1: peak-list floor on release 1.0*.
 
-The RTL changed once since its freeze at commit eaef1e0, at commit 42cec44,
-because the register comparison of run final12 found 14 registers without a
-partner (a ROM that synthesis folded its registers into, and three constant
-bits of each peak word). The outline is fixed at 227.52 x 170.64 um (4:3),
-die_area_um2 = 38,824. It was derived at 54.1% utilization, on the
-specification's definition, from the netlist before the last two RTL changes
-of the freeze. The frozen netlist gave 55.0% at the floorplan, the revised
-RTL gives 54.2%, and the outline stays fixed.
+Release 1.1 is not signed off. The full sign-off run of ECO 1 (run eco1,
+on the database that the ECO stages of commit 51f88a4 made) ended `SIGNOFF
+FAIL ernak_mgs_eco1: 24 passed; failed: routing, drc, lvs, electrical,
+goals, record`. It passed the patched bench with its two new runs,
+coverage, mutants, equivalence of the final netlist with the resynthesized
+patched RTL, the RTL comparison, the gate-level runs, crossings, setup and
+hold in both modes at SS, TT and FF, clocks, power, IR drop and the frozen
+table (ports, pins, pin order, outline and placement of release 1.0 kept;
+cells moved 0, cells removed 0, cells added 590 against the estimate of
+650). The own checks passed on the ECO database: scan shift through the
+new chain lengths, four-state reset, clock report, hold-buffer table,
+shift-mode risk, cell report and floorplan rules, each with its self-test.
+The misses stand in `signoff/pending` with their figures and causes:
 
-Targets against measured results. Every figure comes from release 1.0:
-`make signoff` from a clean checkout of commit 0cbca75 (RTL of commit
-42cec44, flow of commit 6744a38 with the thread counts pinned), its full
-sign-off run, its own checks, and the reports that `make views`, `make
-alignment` and `make hold-table` wrote from the same database.
+- Routing rules, DRC and the ECO target on rerouted nets (65,243 against
+  1,830): the last ECO stage, which swaps cells to SLVT on failing setup
+  paths, extracted parasitics and wrote the database in one session, and
+  extraction rewrote every wire and dropped the wiring's patches (22,212
+  M2 minimum-area and 29,228 V1 enclosure markers). The database before
+  that stage holds all 148,554 patches and the wires of release 1.0. The
+  stage now extracts in a session of its own.
+- LVS trace: 9 short M2 wire ends missing from the GDS, which the same
+  extraction is taken to have caused.
+- Slew: the patch's taps loaded the core reset synchronizer's output from 6
+  to 23 pins, which read 362.2 ps at SS against 320 ps. The timing stage
+  now swaps such a net's driver to SLVT, which cleared it in an own STA
+  session on the same wires.
+- The ring_clk tree's mean latency is 11.9 ps ahead of core_clk's at FF,
+  against the 10 ps match of *Ernak-MGS specification*, section 9 (15.7 ps
+  in release 1.0). ECO 1 leaves the clock trees as they are.
+- The record check had no rows for the ECO configuration. They were
+  written since by a `--record` run on the database of run eco1.
 
-| Restore, gap end to last word | 140 core cycles | 134 | bench `workload` | met |
-| Window search at LANES = 12 | 24,654 cycles | 23,624 | bench `workload` | met |
-| Bench, coverage, mutants | pass, 90%, 85% / 70% | pass; 99.9% lines, 99.6% branches; 28 of 30 / 19 of 20 | release 1.0, `signoff` bench, coverage, mutants | met |
-| Gate-level bench, synthesized and final netlist | pass | 16 of 16 | release 1.0, `signoff` gatesim | met |
-| Equivalence, synthesized to final netlist | equal | 6 of 6 | release 1.0, `signoff` equiv | met |
-| RTL against final netlist, register by register | all match | 11,851 of 11,857 registers proved, 6 by 64 random runs of 20,000 cycles; outputs, clocks, resets and macro inputs all proved | release 1.0, `signoff` rtl | met |
-| Setup and hold, mode func, SS/TT/FF | no violation | setup +20.1 ps SS; hold +30.1 / +16.9 / +5.2 ps | release 1.0, `signoff` slack | met |
-| Setup and hold, mode shift, SS/TT/FF | no violation | hold +5.1 / +5.0 / +2.2 ps | release 1.0, `signoff` slack | met |
-| Port buffers | every port buffered | all | release 1.0, `signoff` electrical | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | no pin over; the worst data pin read 322.0 ps on extracted wires before the ECO repaired it | release 1.0, `signoff` electrical | met |
-| Crossings | all listed and verified | 10 of 10 | release 1.0, `signoff` crossings | met |
-| Clock-pin slew at TT | 60 ps | within | release 1.0, `signoff` clocks | met |
-| Clock-tree slew at every tree pin | 80 ps (SDC) | 52.9 / 48.6 / 48.1 ps SS / TT / FF | release 1.0, `make clock-report` | met |
-| Insertion delay, core_clk / dfe_clk | 350 ps | 285.6 / 271.9 ps SS | release 1.0, `make clock-report` | met |
-| Skew, core_clk / dfe_clk / ring_clk | 80 ps | 63.2 / 13.1 / 17.8 ps SS; core_clk 53.5 ps TT and 48.8 ps FF | release 1.0, `make clock-report` | met |
-| SRAM clock lead at FF | 15 ps or more | all 12, 21.7 to 37.2 ps | release 1.0, `make clock-report` | met |
-| dfe_clk and ring_clk mean latency against core_clk, FF | within 10 ps (*Ernak-MGS specification*, section 9), aimed 5 ps ahead (section 11) | dfe_clk 7.2 ps ahead; ring_clk 15.7 ps ahead, so ring_clk to core_clk hold in mode shift at FF keeps +20.5 ps with 122 hold buffers on those paths | release 1.0, `make clock-report`, `make alignment`, `make hold-table` | dfe_clk met; ring_clk missed by 5.7 ps |
-| Hold buffers | under 8% of cell area | 1,635 buffers, 119.2 um2, 0.97% | release 1.0, `make hold-table` | met |
-| Shift-mode hold on chain hops and SRAM inputs, FF | no violation | every chain hop +7.2 ps or more, no hop between trees; every SRAM input +11.9 ps or more | release 1.0, `make shift-risk` | met |
-| SLVT share | 35% of cells | 20.5% | release 1.0, `make cell-report` | met |
-| Utilization, own definition | 54% at floorplan | 54.2% floorplan, 55.7% routed | release 1.0, floorplan check, cell report | met at floorplan |
-| Floorplan and scan rules (keep-out, pins, macros, layers, taps, chains) | pass | pass on the routed database | release 1.0, `make check-floorplan` | met |
-| Scan shift through 16 chains | every chain, exact length | 11,811 flops, pass | release 1.0, `make scan-shift` | met |
-| No unknown control output after reset | four-state | pass (RTL and final netlist) | release 1.0, `make xcheck`, `make xcheck-netlist` | met |
-| Global route overflow, router violations | 0 | 0, 0 | release 1.0 | met |
-| LVS, routing trace | clean | pass | release 1.0, `signoff` lvs, routing | met |
-| DRC | clean | pass (258 rules) | release 1.0, `signoff` drc | met |
-| Power at the workload, TT | reported | 66.4 mW | release 1.0, `signoff` power | figure |
-| Static IR drop | 3% per rail | 2.06% VDD, 2.80% VSS | release 1.0, `signoff` ir | met |
-| Hand-off views | built and read back | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC of both modes; read PASS | release 1.0, `make views` | met |
-| Cells | about 50,000 | 87,928 at synthesis, 91,801 routed | release 1.0 | over, see below |
+The slew and rerouted-net misses were then fixed in the last ECO stage and
+that stage and the final files were run again (run eco1b, database of the
+current commit's flow). A sign-off run of the checks they touch
+(`--only frozen,goals,electrical,slack`) on the corrected database passed
+slew, capacitance and fanout with no pin over a limit, setup and hold in
+both modes at every corner (setup +2.2 ps at SS, hold +1.1 ps at FF in mode
+shift), the frozen table, and the ECO targets: cells moved 0, cells removed
+0, cells added 590 (at most 1,300), nets rerouted 1,692 (at most 1,830).
+Its final DEF holds every one of the 148,554 wiring patches. Routing rules,
+DRC, LVS and the other checks were not run again on it, so they stay in
+`signoff/pending` with the figures of run eco1, and release 1.1 needs a
+full sign-off run of its corrected database.
+
+Release 1.0 stays signed off and buildable: `make signoff-release1`
+rebuilds and signs it off alone, `make release1-check` compares its final
+database with the hash of run release1, and its figures stay in *Run
+release1: release 1.0 from a clean checkout*. The release 1.0 stages of the
+ECO run were reused from the build folder of run release1 by their stage
+keys, after the hash check, and were not rebuilt from a clean checkout in
+this run.
+
+Targets against measured results. Figures marked eco1 come from run eco1,
+the full sign-off run of ECO 1 on its database (ECO stages of commit
+51f88a4), its own checks and the reports that `make views`, `make
+alignment` and `make hold-table` wrote from the same database. Figures
+marked 1.0 come from run release1 (`make signoff` from a clean checkout of
+commit 0cbca75).
+
+| Target | Limit | Measured | Source | Verdict |
+|---|---|---|---|---|
+| Restore, gap end to last word | 140 core cycles | 134 | eco1, bench `workload` | met |
+| Window search at LANES = 12 | 24,654 cycles | 23,624 | eco1, bench `workload` | met |
+| Bench, coverage, mutants | pass, 90%, 85% / 70% | pass (10 runs, two for the floor); 99.9% lines, 99.6% branches; 28 of 30 / 19 of 20 | eco1, `signoff` bench, coverage, mutants | met |
+| Gate-level bench, synthesized and final netlist | pass | 20 of 20 | eco1, `signoff` gatesim | met |
+| Equivalence, resynthesized patched RTL to final netlist | equal | 6 of 6 | eco1, `signoff` equiv | met |
+| RTL against final netlist, register by register | all match | 7 of 7 items | eco1, `signoff` rtl | met |
+| Setup and hold, mode func, SS/TT/FF | no violation | setup +20.1 ps SS; hold +29.5 / +17.4 / +5.2 ps | eco1, `signoff` slack | met |
+| Setup and hold, mode shift, SS/TT/FF | no violation | hold +1.2 / +1.5 / +1.1 ps | eco1, `signoff` slack | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | 24 pins on core_reset over 320 ps at SS, worst 362.2 ps | eco1, `signoff` electrical | missed |
+| Crossings | all listed and verified | 10 of 10 | eco1, `signoff` crossings | met |
+| Clock-tree slew at every tree pin | 80 ps (SDC) | 53.5 ps SS | eco1, `make clock-report` | met |
+| Insertion delay, core_clk / dfe_clk | 350 ps | 285.9 / 271.9 ps SS | eco1, `make clock-report` | met |
+| Skew, core_clk / dfe_clk / ring_clk | 80 ps | 63.4 / 13.1 / 21.1 ps SS | eco1, `make clock-report` | met |
+| SRAM clock lead at FF | 15 ps or more | all 12 | eco1, `make clock-report` | met |
+| dfe_clk and ring_clk mean latency against core_clk, FF | within 10 ps (*Ernak-MGS specification*, section 9) | dfe_clk 7.3 ps ahead; ring_clk 11.9 ps ahead | eco1, `make clock-report` | ring_clk missed by 1.9 ps |
+| Hold buffers | under 8% of cell area | 1,635 buffers, 119.2 um2, 0.97% | eco1, `make hold-table` | met |
+| Shift-mode hold on chain hops and SRAM inputs, FF | no violation | none negative | eco1, `make shift-risk` | met |
+| SLVT share | 35% of cells | 20.5% | eco1, `make cell-report` | met |
+| Utilization, own definition | 54% at floorplan | 54.2% floorplan, 55.8% routed | eco1, floorplan check, cell report | met at floorplan |
+| Floorplan and scan rules | pass | pass, 11,859 scan flops in 16 chains | eco1, floorplan check | met |
+| Scan shift through 16 chains | every chain, exact length | 11,859 flops, pass | eco1, `make scan-shift` | met |
+| No unknown control output after reset | four-state | pass (RTL and final netlist) | eco1, `make xcheck-netlist` | met |
+| Router violations, routing rules | 0 | 30,435 rule markers (lost wiring patches) | eco1, `signoff` routing | missed |
+| DRC | clean | 31,312 markers (lost wiring patches) | eco1, `signoff` drc | missed |
+| LVS, routing trace | clean | 9 M2 wire ends missing from the GDS | eco1, `signoff` lvs | missed |
+| ECO frozen table | ports, pins, pin order, outline, placement kept | 5 of 5 kept | eco1, `signoff` frozen | met |
+| ECO targets | cells moved 0, removed 0, added 1,300 or fewer, nets rerouted 1,830 or fewer | 0, 0, 590, 65,243 | eco1, `signoff` goals | nets rerouted missed |
+| Power at the workload, TT | reported | 66.5 mW | eco1, `signoff` power | figure |
+| Static IR drop | 3% per rail | 2.80% | eco1, `signoff` ir | met |
+| Hand-off views | built and read back | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC of both modes; read PASS | eco1, `make views` | met |
+| Cells | about 50,000 | 91,643 at synthesis, 92,391 routed | eco1 | over, see below |
 
 LANES is 12. The first synthesis gave 89,363 cells at the planned 16 lanes,
 and every value from 12 to 20 is above 50,000, so the smallest comes nearest.
 
-Mutants: 28 of 30 and 19 of 20 are caught. Survivor 94 (the WRITE_BUSY
+Mutants: 28 of 30 and 19 of 20 are caught, in release 1.0 and on the
+patched RTL of ECO 1 alike. Survivor 94 of release 1.0 (the WRITE_BUSY
 refusal) is killed by a ring sequence that holds core_clk while a write is
 in flight. Survivors 2 (the serving-state restore finish term) and 101 (the
-reset of the ring node's energy acknowledge) change no register or output:
-SBY proves it (`make survivor-proofs`), each with a control task that must
-fail, so they are unreachable at the ports. Survivor 19 (the group 2 lane
+reset of the ring node's energy acknowledge, drawn as 99 on the patched
+RTL) change no register or output: SBY proves it (`make survivor-proofs`,
+and `make survivor-proofs-eco1` on the patched RTL), each with a control
+task that must fail, so they are unreachable at the ports. Survivor 19 (the group 2 lane
 clock-gate enable held on) only keeps a lane clock running while the lanes
 are idle, so no output changes. *Ernak-MGS specification*, section 6.3, states when
 each lane-group gate must be closed, and `make lane-gates` checks that rule
@@ -100,11 +147,12 @@ mutant check runs only the sign-off bench, so it still counts 19 as a
 survivor, and no proof of it has been finished.
 
 Hold buffers by launch and capture clock are summarized below for mode
-shift at FF, taken from the table of release 1.0 (`make hold-table`), which
+shift at FF, taken from the table of run eco1 (`make hold-table`), which
 the integration notes give in full for both modes at SS, TT and FF (section
 10). Each buffer is counted once, under the worst hold path through it.
-Release 1.0 needs fewer than half of the 3,471 buffers of run close12,
-mainly because the SRAM clock lead now meets the macro input hold by skew.
+ECO 1 added no hold buffer, so the 1,635 buffers are those of release 1.0,
+fewer than half of the 3,471 of run close12, mainly because the SRAM clock
+lead meets the macro input hold by skew.
 
 | Launch -> capture | Buffers | um2 | Share of cell area |
 |---|---|---|---|
@@ -117,21 +165,28 @@ mainly because the SRAM clock lead now meets the macro input hold by skew.
 | input ports -> core_clk, dfe_clk, ring_clk | 298, 259, 32 | 42.9 | 0.35% |
 | total | 1,635 | 119.2 | 0.97% (limit 8%) |
 
-Closed: every locked limit and every own check, on the release database.
-Open, and listed in the integration notes (section 12) where they concern
-the chip:
+Closed on release 1.0: every locked limit and every own check. Closed on
+ECO 1: the function (bench, coverage, mutants, equivalence, RTL
+comparison, gate level), timing in both modes at every corner, clocks,
+crossings, power, IR drop, the frozen table and every own check. Open, and
+listed in `signoff/pending` or the integration notes (section 12):
 
+- ECO 1 is not signed off: routing rules, DRC, LVS trace, slew, the target
+  on rerouted nets and the record check failed in run eco1, for the causes
+  given above.
 - Survivor 19 of the mutant draw is still counted by the sign-off mutant
   check. It has its own test (`make lane-gates`) and no proof.
-- The ring_clk tree leads core_clk by 15.7 ps at FF, against the 5 ps aimed
-  at and the 10 ps match of *Ernak-MGS specification*, section 9. The flow
-  is left as it is for this release, and hold from ring_clk to core_clk in
-  mode shift keeps +20.5 ps at FF with 122 hold buffers.
-- The thinnest hold margins are on input ports at FF: +2.2 ps from
-  `scan_in[2]` in mode shift and +5.2 ps from `state_out_ready` in mode
-  func. Both rest on the 0 ps minimum input delay.
-- The ECO routes the whole design again (70 min in the release run) even
-  for the few buffers that it adds.
+- The ring_clk tree leads core_clk by 11.9 ps at FF in release 1.1 (15.7
+  ps in release 1.0), against the 10 ps match of *Ernak-MGS
+  specification*, section 9.
+- The thinnest hold margins are in mode shift at FF: +1.1 ps in run eco1
+  (+2.2 ps in release 1.0, from `scan_in[2]`), and +5.2 ps in mode func
+  from `state_out_ready`. Both rest on the 0 ps minimum input delay.
+- The ECO's route of the changed nets keeps every other wire, but reaches
+  the database through a DEF and a detailed router that has to be kept
+  away from the held wires (*Run eco1*, section 4).
+- `make signoff` was not run from a clean checkout for release 1.1; its
+  release 1.0 stages were reused from the build folder of run release1.
 - The SRAM timing views are typical only, so every path that touches a
   macro is an estimate.
 
@@ -146,8 +201,9 @@ the chip:
 | `tests/cases/` | bench data, generated by `tests/cases/generate.py` from the model |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | ORFS configuration and Tcl hooks: floorplan, macros, pins, taps, grid, scan, clock tree, shift hold, ECO, views |
+| `eco/` | ECO 1: the RTL and bench patch, the netlist patch and its Yosys mapping, the ECO stages (patch, repair, route, setup, final) and the hash of release 1.0's database |
 | `scripts/` | table generator, floorplan check, scan shift, reset and lane clock-gate checks, clock, hold-buffer, clock-alignment and cell reports, layout picture |
-| `signoff/` | sign-off configuration, locked limits, pending items |
+| `signoff/` | sign-off configurations of release 1.0 and ECO 1 with their shared part, locked limits, pending items |
 | `runs/` | run table, run records, sign-off record and the layout picture |
 
 ## Tools
@@ -160,11 +216,13 @@ Debian packages it uses and fails if one of the EDA tools is missing.
 ## Commands
 
 The test command is `make ci`, which `.ci/run` calls. It checks the generated
-tables and bench data, runs the lane schedule check, the four-state reset
-check with its self-test, the lane clock-gate check with its self-test and
-the SBY proofs of two surviving mutants, and
-runs `signoff run signoff/ernak_mgs.toml --only
-lock,design,bench,mutants,coverage`. Beside these, it takes the flow through
+tables and bench data, runs the lane schedule check (with the floor cases of
+the model), the four-state reset check with its self-test, the lane
+clock-gate check with its self-test and the SBY proofs of two surviving
+mutants, runs `signoff run signoff/ernak_mgs.toml --only
+lock,design,bench,mutants,coverage`, and runs `signoff run
+signoff/ernak_mgs_eco1.toml --only lock,design,bench` on the patched RTL
+and bench of ECO 1 (`make bench-eco1`). Beside these, it takes the flow through
 global placement with the scan chains stitched, holds that database to its
 constraints and supplies (`flow-gate`), runs `signoff run --early` on it, and
 runs the floorplan check and its self-test on a deliberately faulty
@@ -172,7 +230,12 @@ database. A dry run of `.ci/run` from a clean clone in a bare environment
 (`env -i`, empty HOME) took 18 min 29 s on commit 585fea5, alone on the
 machine, and the CI run of commit 07d8744 took 987 s.
 
-The release command is `make signoff` with no arguments. Its thread counts
+The release command is `make signoff` with no arguments. It builds release
+1.0 (`flow-final`), checks its final database against the hash of run
+release1 (`release1-check`, with a self-test on a wrong hash), builds ECO 1
+on it (`eco1-final`), runs the full sign-off of the ECO configuration and
+every own check on the ECO database. `make signoff-release1` signs off
+release 1.0 alone, as before. Its thread counts
 are pinned in `flow/flow.mk` and the Makefile, so that a run repeats exactly
 on a machine of this kind: 8 threads from synthesis to the shift-mode hold
 repair on the tree stage (`FLOW_CORES_EARLY`), 12 from global routing to the
@@ -186,10 +249,14 @@ Detailed routing and the ECO each need about 30 GB of memory.
 | `make lane-gates`, `lane-gates-selftest` | correlator lane clock-gate enables against the specification over all bench runs; the same check with the group 2 enable tied on, which must fail |
 | `make survivor-proofs` | SBY proofs that surviving mutants 2 and 101 change no output, with controls that must fail |
 | `make flow-final` | synthesis to GDS under `build/flow`, with the routed-database ECO; stages whose inputs are unchanged are reused |
-| `make signoff` | `flow-final`, the full `signoff run`, and every own check with its self-test |
-| `make views` | GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and the SDC of each mode in `build/views`, each read back once |
+| `make signoff` | release 1.0, its hash check, ECO 1, the full `signoff run` of ECO 1, and every own check with its self-test on the ECO database |
+| `make signoff-release1` | `flow-final`, the full `signoff run` of release 1.0, and every own check with its self-test on its database |
+| `make eco1-final` | ECO 1 on the release 1.0 database under `build/eco1`: patched sources, their synthesis, patch, repair in modes func and shift, route of the changed nets, setup by Vt swap, final files; each stage is keyed on the content of its inputs |
+| `make bench-eco1`, `survivor-proofs-eco1` | lock, design and bench of the ECO configuration; the SBY survivor proofs on the patched RTL |
+| `make release1-check`, `release1-check-selftest` | the release 1.0 database against its hash; the same check on a wrong hash, which must fail |
+| `make views` | GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and the SDC of each mode in `build/eco1/views` (`CHECK_RELEASE=1.0`: release 1.0's, in `build/views`), each read back once |
 | `make alignment`, `alignment-selftest` | worst setup and hold slack between the clock trees in each mode and corner, and the window for each pair of clock pins; the same report with core_clk 500 ps late, which must fail |
-| `make clock-report`, `hold-table`, `shift-risk`, `cell-report` | insertion delay, skew, clock-tree slew and SRAM lead; hold-buffer table; shift-mode hold on chain hops and SRAM inputs; utilization and SLVT share |
+| `make clock-report`, `hold-table`, `shift-risk`, `cell-report` | insertion delay, skew, clock-tree slew and SRAM lead; hold-buffer table; shift-mode hold on chain hops and SRAM inputs; utilization and SLVT share (on the ECO database, or release 1.0's with `CHECK_RELEASE=1.0`) |
 | `make scan-shift`, `xcheck-netlist` | scan shift and four-state reset simulation of the final netlist |
 | `make picture` | `runs/layout.png` from the final DEF |
 
