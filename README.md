@@ -62,8 +62,8 @@ The misses stand in `signoff/pending` with their figures and causes:
   written since by a `--record` run on the database of run eco1.
 
 The slew and rerouted-net misses were then fixed in the last ECO stage and
-that stage and the final files were run again (run eco1b, database of the
-current commit's flow). A sign-off run of the checks they touch
+that stage and the final files were run again (run eco1b, with the ECO
+stages of commit daae4a8). A sign-off run of the checks they touch
 (`--only frozen,goals,electrical,slack`) on the corrected database passed
 slew, capacitance and fanout with no pin over a limit, setup and hold in
 both modes at every corner (setup +2.2 ps at SS, hold +1.1 ps at FF in mode
