@@ -227,8 +227,8 @@ global placement with the scan chains stitched, holds that database to its
 constraints and supplies (`flow-gate`), runs `signoff run --early` on it, and
 runs the floorplan check and its self-test on a deliberately faulty
 database. A dry run of `.ci/run` from a clean clone in a bare environment
-(`env -i`, empty HOME) took 18 min 29 s on commit 585fea5, alone on the
-machine, and the CI run of commit 07d8744 took 987 s.
+(`env -i`, empty HOME) took 16 min 12 s on commit daae4a8, beside no other
+run.
 
 The release command is `make signoff` with no arguments. It builds release
 1.0 (`flow-final`), checks its final database against the hash of run
