@@ -180,7 +180,7 @@ signoff:
 	$(MAKE) release1-check release1-check-selftest || status=1; \
 	$(MAKE) eco1-final || exit 1; \
 	$(MAKE) signoff-run-eco1 || status=1; \
-	$(MAKE) -j 2 -k own-checks own-checks-selftest CHECK_RELEASE=1.1 || status=1; \
+	$(MAKE) -j 2 -k own-checks own-checks-selftest eco1-wires eco1-wires-selftest CHECK_RELEASE=1.1 || status=1; \
 	exit $$status
 
 # Release 1.0 alone, as it was signed off

@@ -36,7 +36,8 @@ ECO_NETLIST     := $(ECO_RESULTS)/6_final.v
 ECO_CHAIN_FILE  := $(ECO_RESULTS)/scan_chains.txt
 
 .PHONY: eco1-src eco1-synth eco1-synth-run eco1-patch-netlist eco1-patch-netlist-run eco1-patch eco1-func eco1-shift \
-        eco1-route eco1-route-run eco1-timing eco1-timing-run eco1-final eco1-final-run release1-check release1-check-selftest survivor-proofs-eco1
+        eco1-route eco1-route-run eco1-timing eco1-timing-run eco1-final eco1-final-run release1-check release1-check-selftest survivor-proofs-eco1 \
+        eco1-wires eco1-wires-selftest
 
 # ------------------------------------------------------------------------------
 # Patched sources and their synthesis
@@ -139,7 +140,11 @@ eco1-route-run:
 	test -f $(ECO_RESULTS)/5_9_eco1_merged.odb
 
 # Setup of the changed paths on extracted wires, by swaps that keep every
-# footprint (eco1_timing.tcl)
+# footprint (eco1_timing.tcl). The stage's own extraction reads setup about
+# 5 ps better than sign-off's (run eco1b: +7.3 ps here, +2.2 ps at sign-off),
+# and release 1.0's worst path, which the ECO does not touch, reads +26.6 ps
+# here (+20.1 ps at sign-off). A margin of 30 ps brings every path of the
+# ECO past release 1.0's worst setup with that difference to spare.
 eco1-timing: eco1-route
 	$(ECO_STAGE) $(ECO_KEYS)/timing.key "$(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc" \
 	  "$(ECO_RESULTS)/5_9_eco1_merged.odb $(FLOW_RESULTS)/5_route.sdc $(ECO_DIR)/eco1_extract.tcl $(ECO_DIR)/eco1_timing.tcl" \
@@ -150,7 +155,7 @@ eco1-timing-run:
 	  $(ORFS_ECO_LATE) run RUN_SCRIPT=$(ECO_DIR)/eco1_extract.tcl RUN_LOG_NAME_STEM=5_10_eco1_extract
 	test -f $(ECO_RESULTS)/5_10_eco1_timing.spef
 	env ECO_INPUT_DB=$(ECO_RESULTS)/5_9_eco1_merged.odb ECO_OUTPUT_DB=$(ECO_RESULTS)/5_route.odb \
-	  ECO_SPEF=$(ECO_RESULTS)/5_10_eco1_timing.spef ECO_VT_SETUP_MARGIN=5 \
+	  ECO_SPEF=$(ECO_RESULTS)/5_10_eco1_timing.spef ECO_VT_SETUP_MARGIN=30 \
 	  $(ORFS_ECO_LATE) run RUN_SCRIPT=$(ECO_DIR)/eco1_timing.tcl RUN_LOG_NAME_STEM=5_10_eco1_timing
 	test -f $(ECO_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
@@ -179,6 +184,21 @@ eco1-final-run:
 	$(ORFS_ECO_LATE) do-klayout
 	$(ORFS_ECO_LATE) do-gds-merged
 	cp $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds
+
+# ------------------------------------------------------------------------------
+# Wiring of the nets that the ECO did not route
+# ------------------------------------------------------------------------------
+
+# Every net that the route stage did not route again keeps release 1.0's
+# wiring, patches included, in the final DEF. The self-test moves one
+# coordinate of one such net and must see the comparison fail.
+eco1-wires: eco1-final
+	$(PYTHON) $(ECO_DIR)/compare_wires.py $(FLOW_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def \
+	  $(ECO_WORK)/routed_nets.txt
+
+eco1-wires-selftest: eco1-final
+	$(PYTHON) $(ECO_DIR)/compare_wires.py --selftest $(FLOW_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def \
+	  $(ECO_WORK)/routed_nets.txt
 
 # ------------------------------------------------------------------------------
 # Release 1.0 stays as built

@@ -33,6 +33,7 @@ foreach inst [$block getInsts] {
 }
 report_worst_slack -max
 report_worst_slack -min
+set hold_before [sta::worst_slack -min]
 
 # Each pass swaps every LVT or RVT cell on a failing path to its SLVT twin.
 # repair_timing's own swap stopped with a segmentation fault in the global
@@ -44,7 +45,7 @@ foreach lib [[ord::get_db] getLibs] {
     dict set slvt_masters [$master getName] $master
   }
 }
-for { set pass 1 } { $pass <= 5 } { incr pass } {
+for { set pass 1 } { $pass <= 10 } { incr pass } {
   set ends [find_timing_paths -path_delay max -slack_max $::env(ECO_VT_SETUP_MARGIN) \
     -group_path_count 1000 -endpoint_path_count 1]
   if { [llength $ends] == 0 } {
@@ -127,5 +128,14 @@ foreach inst [$block getInsts] {
 utl::info FLW 8161 "$swapped cells swapped to another threshold voltage."
 report_worst_slack -max
 report_worst_slack -min
+# A faster cell shortens the hold paths through it as well. The worst hold
+# slack of the session (both corners loaded) must not fall; sign-off then
+# reads hold one corner at a time in both modes.
+set hold_after [sta::worst_slack -min]
+if { $hold_after < $hold_before - 1e-3 } {
+  utl::error FLW 8165 "Worst hold slack fell from $hold_before to $hold_after ps by the swaps."
+}
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
+report_checks -path_delay max -fields {input_pin} -digits 1
 check_placement -verbose
 write_db $::env(ECO_OUTPUT_DB)

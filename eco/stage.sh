@@ -38,7 +38,10 @@ fi
 
 rm -f "$key_file"
 mkdir -p "$(dirname "$key_file")"
-"$@"
+# Wall time and peak memory of each stage that runs go to stage_times.txt
+# beside the keys.
+python3 "$(dirname "$0")/measure.py" "$(basename "$key_file" .key)" \
+  "$(dirname "$key_file")/stage_times.txt" "$@"
 
 for file in $outputs; do
   if [ ! -f "$file" ]; then
