@@ -251,12 +251,17 @@ check on a wrong hash, as it must.
   hold met at SS, with that flop swapped to SLVT. The swap is not in the
   timing stage yet, so the database of this run keeps the miss.
 - LVS trace: 9 short M2 wire ends of held nets are in the database but not
-  in the GDS. The merge reads the spliced DEF into a new database, which
-  moves the end extension of a segment written with an extension of 0 and
-  drops the 146,000 RECT patches of the wiring. The frozen check, which
-  does not compare wire geometry, found no rerouted net in a DEF round trip
-  of release 1.0 alone. The routed wiring has to be written into the
-  release 1.0 database directly (with the database's wire encoder) instead.
+  in the GDS. This section first gave the merge as the cause: that reading
+  the spliced DEF into a new database moves the end extension of a segment
+  written with an extension of 0 and drops the 146,000 RECT patches of the
+  wiring. That was wrong. The wiring comparison of ``make eco1-wires``
+  (``eco/compare_wires.py``, section 11) finds the routing statement of
+  every one of the 90,418 nets that the ECO did not route equal to release
+  1.0's final DEF, patches included, in the DEF written from the shift
+  repair's database ahead of the route, in the spliced DEF, and in the
+  final DEF of the corrected database that the merged database leads to.
+  The cause was the extraction in the timing stage (section 10), and the
+  full run of section 11 found no wire end missing.
 - The ring_clk tree is 11.9 ps ahead of core_clk's mean latency at FF,
   against the 10 ps match, and was not retuned.
 - The release 1.0 stages were reused from the build folder of run release1
@@ -302,3 +307,105 @@ because the stage now stops swapping once its own extraction reads 5 ps of
 margin. Routing rules, DRC, LVS, power, IR, the bench and the function
 checks were not run on the database of run eco1b, so release 1.1 needs a
 full sign-off run of it.
+
+11 Run eco1c: full sign-off of the 30 ps timing stage
+=====================================================
+
+The timing stage then worked to a setup margin of 30 ps on its own
+extraction (commit e4fc5a8). Its extraction reads setup about 5 ps better
+than sign-off (run eco1b: +7.3 ps there, +2.2 ps at sign-off), and release
+1.0's worst path, which the ECO does not touch, reads +26.6 ps there
+(+20.1 ps at sign-off), so 30 ps brings every ECO path past release 1.0's
+worst setup with that difference to spare. The stage swapped 275 cells on
+83 endpoints and the core reset synchronizer's flop for slew (276 in all),
+and its worst setup on its own extraction rose from -38.5 ps to +30.5 ps;
+the worst hold of its session (both corners loaded) stayed at -1.57 ps, as
+before the swaps, and the stage now fails if the swaps lower it. Stage
+times (``build/eco1/keys/stage_times.txt``): timing 3.2 min with a peak of
+2.18 GB, final files 7.4 min with 3.12 GB; the earlier stages were reused.
+
+``make eco1-wires`` compares the routing statement of each net that the
+ECO did not route (90,418 nets) with release 1.0's final DEF, patches
+included. It found all of them equal in the DEF written ahead of the
+route, in the spliced DEF and in the final DEF; ``make
+eco1-wires-selftest`` moves one coordinate of one such net and sees the
+comparison fail. So the DEF round trip of the route stage keeps release
+1.0's wiring, and the lost patches of run eco1 came from the extraction in
+the timing stage alone (section 9 is corrected).
+
+The full sign-off run (``signoff run signoff/ernak_mgs_eco1.toml -j 9
+--out build/signoff/eco1``, 62 min, beside the record run below on 6
+jobs) gave:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 120 s
+   PASS  grid         7 of 7 items passed, 148 s
+   PASS  size         2 of 2 items passed, 148 s
+   PASS  structure    6 of 6 items passed, 166 s
+   PASS  design       14 of 14 items passed, 343 s
+   PASS  parasitics   3 of 3 items passed, 351 s
+   PASS  electrical   13 of 13 items passed, 353 s
+   PASS  corners      11 of 11 items passed, 360 s
+   PASS  slack        36 of 36 items passed, 362 s
+   PASS  crossings    10 of 10 items passed, 438 s
+   PASS  frozen       5 of 5 items passed, 476 s
+   PASS  lvs          7 of 7 items passed, 663 s
+   PASS  bench        15 of 15 items passed, 1639 s
+   PASS  macros       11 of 11 items passed, 1706 s
+   PASS  exceptions   3 of 3 items passed, 1717 s
+   PASS  constrained  19 of 19 items passed, 1719 s
+   PASS  clocks       16 of 16 items passed, 1719 s
+   PASS  sdc          22 of 22 items passed, 1720 s
+   PASS  coverage     3 of 3 items passed, 1745 s
+   PASS  equiv        6 of 6 items passed, 2126 s
+   PASS  power        5 of 5 items passed, 2694 s
+   FAIL  routing      5 of 14 items passed, 2820 s
+   PASS  ir           2 of 2 items passed, 3216 s
+   FAIL  drc          3 of 5 items passed, 3346 s
+   PASS  gatesim      20 of 20 items passed, 3428 s
+   PASS  mutants      2 of 2 items passed, 3603 s
+   PASS  rtl          7 of 7 items passed, 3673 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL ernak_mgs_eco1 (not signed off): 28 passed; failed: routing, drc; not applicable: antenna, rebuilt, levels, faults
+
+Setup at SS is +22.7 ps (release 1.0 +20.1 ps); the worst path is now a
+correlator lane path of release 1.0 (``lane_select[2]`` to
+``real_sum[5][15]`` of group 2, lane 1), whose cells the stage also swapped
+since it read under 30 ps. Hold is +29.5, +17.4 and +5.2 ps in mode func and
++1.2, +1.5 and +1.1 ps in mode shift at SS, TT and FF, as in runs eco1 and
+eco1b. The ECO's goals: cells added 590, removed 0, moved 0, resized 266,
+nets rerouted 1,692. LVS passed with no wire end missing. Leakage is
+1.81 mW of 66.49 mW, and ``make cell-report`` reads 20.7% SLVT.
+
+The thinnest hold path of mode shift at FF (+1.1 ps) runs from input port
+``scan_in[15]`` through its port buffer to the scan input of
+``u_ring_node.mirror_cycles[9]``, the first flop of chain 15. It is not one
+of the new chain hops: that flop heads chain 15 in release 1.0 too, and the
+same path read +4.0 ps there. The ECO stitched 16 new ring_clk flops into
+chain 15, which loads the ring_clk leaf buffer of that flop
+(``clkbuf_leaf_96_ring_clk``) so that its clock pin arrives 4.3 ps later at
+FF, while the data, launched against the core_clk reference pin of the
+input delay, arrives 1.4 ps later. (Release 1.0's thinnest shift path at FF,
++2.2 ps, was ``scan_in[2]`` to chain 2's head.)
+
+The routing check found 218 router markers and DRC 83 corner-spacing
+errors (34 M2.S.6, 49 M3.S.6), all around the patch. Every router marker
+lies between a net that the ECO routed (156 nets) and a held net (182
+nets) or a new cell: 190 corner spacing, 33 end-of-line keep-out, 4 end-of-
+line spacing and 1 metal spacing. In 143 of the 190 corner-spacing markers
+the routed net's side is a patch that the router added at a via landing.
+The route stage shows the held nets to the router as fixed special wires
+(section 4), and the router holds its new wires to the plain spacing rule
+against them but not to the corner-spacing and end-of-line rules of M2 to
+M4; its own count ended at 0. These markers were hidden in run eco1 behind
+the 30,000 markers of the lost patches. An attempt to route the 156 nets
+again in the full database with every other net kept as an ordinary,
+do-not-touch net took 22 min for the router's first pass and left 1,581
+violations, shorts among them, so it was stopped.

@@ -24,8 +24,8 @@ ernak_mgs_eco1,exceptions,13
 ernak_mgs_eco1,hold_slack_ns,0.001139
 ernak_mgs_eco1,max_delays_ns,16.9042
 ernak_mgs_eco1,period_ns,0.9042
-ernak_mgs_eco1,power_mw,66.4837
-ernak_mgs_eco1,setup_slack_ns,0.020149
+ernak_mgs_eco1,power_mw,66.4877
+ernak_mgs_eco1,setup_slack_ns,0.022743
 ernak_mgs_eco1,synth_cells,91643
 ernak_mgs_eco1,timed_endpoints,61278
 ernak_mgs_eco1,wire_length_um,364936
