@@ -143,7 +143,7 @@ of the hold slack from A to B and the setup slack from B to A.
 
 The worst slacks of the register-to-register paths between the trees are
 listed below, from the routed database and SPEF of release 1.1 (ECO 1, run
-eco1) with one corner loaded in each session (``make alignment``). A tree is named by its
+eco1c) with one corner loaded in each session (``make alignment``). A tree is named by its
 clock pin, so in mode ``shift`` the names stand for the three branches of the
 tester clock. The slacks already include the specification's 10 ps hold
 uncertainty and the 5% OCV derates. In mode ``func`` ring_clk is asynchronous,
@@ -157,8 +157,8 @@ The slacks of mode ``func`` are listed below in ps.
    =========  =========  ========  ========  ========  ========  ========  ========
    Launch     Capture    SS setup  SS hold   TT setup  TT hold   FF setup  FF hold
    =========  =========  ========  ========  ========  ========  ========  ========
-   core_clk   dfe_clk    449.6     85.7      546.9     56.5      597.5     36.9
-   core_clk   ring_clk   3503.7    -         3660.3    -         3743.6    -
+   core_clk   dfe_clk    489.1     73.4      567.7     54.0      608.6     36.9
+   core_clk   ring_clk   3542.2    -         3681.1    -         3755.2    -
    dfe_clk    core_clk   610.5     62.5      689.4     35.9      734.3     14.1
    ring_clk   core_clk   613.1     -         702.2     -         752.6     -
    =========  =========  ========  ========  ========  ========  ========  ========
@@ -170,8 +170,8 @@ The slacks of mode ``shift`` are listed below in ps.
    =========  =========  ========  ========  ========  ========  ========  ========
    Launch     Capture    SS setup  SS hold   TT setup  TT hold   FF setup  FF hold
    =========  =========  ========  ========  ========  ========  ========  ========
-   core_clk   dfe_clk    9545.4    85.7      9642.7    56.5      9693.3    36.9
-   core_clk   ring_clk   9306.7    36.3      9468.9    23.9      9553.7    14.8
+   core_clk   dfe_clk    9584.9    73.4      9663.5    54.0      9704.4    36.9
+   core_clk   ring_clk   9345.2    36.3      9489.7    23.9      9565.3    14.8
    dfe_clk    core_clk   9573.3    62.5      9652.2    35.9      9697.1    14.1
    ring_clk   core_clk   9518.8    93.5      9619.3    52.9      9677.5    25.8
    =========  =========  ========  ========  ========  ========  ========  ========
@@ -183,12 +183,12 @@ The window of each pair of pins follows from them as listed below, in ps.
    ======  ======  =========  =========  ========  ========
    Mode    Corner  Pin A      Pin B      Earliest  Latest
    ======  ======  =========  =========  ========  ========
-   func    SS      core_clk   dfe_clk    -62.5     85.7
-   func    TT      core_clk   dfe_clk    -35.9     56.5
+   func    SS      core_clk   dfe_clk    -62.5     73.4
+   func    TT      core_clk   dfe_clk    -35.9     54.0
    func    FF      core_clk   dfe_clk    -14.1     36.9
-   shift   SS      core_clk   dfe_clk    -62.5     85.7
+   shift   SS      core_clk   dfe_clk    -62.5     73.4
    shift   SS      core_clk   ring_clk   -93.5     36.3
-   shift   TT      core_clk   dfe_clk    -35.9     56.5
+   shift   TT      core_clk   dfe_clk    -35.9     54.0
    shift   TT      core_clk   ring_clk   -52.9     23.9
    shift   FF      core_clk   dfe_clk    -14.1     36.9
    shift   FF      core_clk   ring_clk   -25.8     14.8
@@ -391,7 +391,7 @@ each rail's budget must leave room for these figures.
 
 The hold buffers of release 1.1 are given for each mode by launch and capture
 clock and by corner, as count (n), area (um2) and share of the standard-cell
-area (%), from ``make hold-table`` on the ECO 1 database (run eco1). ECO 1
+area (%), from ``make hold-table`` on the ECO 1 database (run eco1c). ECO 1
 added no hold buffer, so they are the 1,635 buffers of release 1.0. In mode
 shift at SS one buffer counted under ring_clk to core_clk in release 1.0
 counts under core_clk to core_clk, because the worst hold path through it
@@ -530,16 +530,23 @@ views of release 1.0 every check passed, for example:
    READ PASS func session: netlist linked with the kit's LEF, 256 ports as in the LEF
    READ PASS netlist 91813 instances, 12 SRAM macros
 
+The views of release 1.1 (run eco1c, ``make views`` on the ECO database)
+passed the same read-back, with 92,403 netlist instances.
+
 12 Known risks
 ==============
 
 The thinnest margins of release 1.0 and the assumptions behind them are
 listed below. Each figure comes from the release run. In release 1.1 (run
-eco1) the thinnest hold margin in mode shift at FF is +1.1 ps and in mode
-func at FF +5.2 ps, the ring_clk tree is 11.9 ps ahead of core_clk's mean
-latency at FF, and the windows of section 3.1 are 51.0 (dfe_clk) and 40.6
-(ring_clk, mode ``shift``) ps wide at FF. Release 1.1 is not signed off;
-its open items stand in the project's pending list.
+eco1c) the thinnest hold margin in mode shift at FF is +1.1 ps, from
+``scan_in[15]`` to the scan input of the first flop of chain 15 (the ECO's
+new chain-15 flops load that flop's ring_clk leaf buffer, which arrives
+4.3 ps later than in release 1.0), and in mode func at FF +5.2 ps; the
+ring_clk tree is 11.9 ps ahead of core_clk's mean latency at FF, and the
+windows of section 3.1 are 51.0 (dfe_clk) and 40.6 (ring_clk, mode
+``shift``) ps wide at FF. Setup at SS is +22.7 ps. Release 1.1 is not
+signed off: routing rules and DRC fail around the patch, and its open
+items stand in the project's pending list.
 
 .. table:: Known risks
 

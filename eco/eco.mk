@@ -36,7 +36,7 @@ ECO_NETLIST     := $(ECO_RESULTS)/6_final.v
 ECO_CHAIN_FILE  := $(ECO_RESULTS)/scan_chains.txt
 
 .PHONY: eco1-src eco1-synth eco1-synth-run eco1-patch-netlist eco1-patch-netlist-run eco1-patch eco1-func eco1-shift \
-        eco1-route eco1-route-run eco1-clean eco1-timing eco1-timing-run eco1-final eco1-final-run release1-check release1-check-selftest survivor-proofs-eco1 \
+        eco1-route eco1-route-run eco1-timing eco1-timing-run eco1-final eco1-final-run release1-check release1-check-selftest survivor-proofs-eco1 \
         eco1-wires eco1-wires-selftest
 
 # ------------------------------------------------------------------------------
@@ -139,39 +139,22 @@ eco1-route-run:
 	  $(ORFS_ECO_LATE) run RUN_SCRIPT=$(ECO_DIR)/eco1_route_merge.tcl RUN_LOG_NAME_STEM=5_9_eco1_merge
 	test -f $(ECO_RESULTS)/5_9_eco1_merged.odb
 
-# Cleanup rounds of the route (eco1_clean.sh): the router's own check around
-# the patch, and the nets of each marker that involves a routed net routed
-# again, until none is left. Held nets may be routed too while the ECO's
-# routed nets stay within 1,800, under the target of 1,830 rerouted nets.
-ECO_CLEAN_INPUTS = $(ECO_RESULTS)/5_9_eco1_merged.odb $(ECO_WORK)/routed_nets.txt $(ECO_WORK)/cells_shift.txt \
-                   $(ECO_DIR)/eco1_clean.sh $(ECO_DIR)/eco1_drc.tcl $(ECO_DIR)/clean_markers.py $(ECO_DIR)/eco1_clean_route.tcl \
-                   $(ECO_DIR)/eco1_route.tcl $(ECO_DIR)/splice_routes.py $(ECO_DIR)/eco1_route_merge.tcl
-
-eco1-clean: eco1-route
-	$(ECO_STAGE) $(ECO_KEYS)/clean.key \
-	  "$(ECO_RESULTS)/5_9_eco1_clean.odb $(ECO_WORK)/routed_nets_clean.txt" "$(ECO_CLEAN_INPUTS)" \
-	  env ECO_FLOW_HOME=$(FLOW_HOME) ECO_FLOW_CONFIG=$(FLOW_CONFIG) ECO_FLOW_WORK=$(ECO_FLOW) \
-	    'ECO_DONT_USE=$(FLOW_DONT_USE)' ECO_CORES=$(FLOW_CORES_LATE) \
-	    ECO_RESULTS=$(ECO_RESULTS) ECO_WORK=$(ECO_WORK) ECO_DIR=$(ECO_DIR) \
-	    PYTHON=$(PYTHON) ECO_CLEAN_ROUNDS=3 ECO_CLEAN_LIMIT=1800 \
-	  bash $(ECO_DIR)/eco1_clean.sh
-
 # Setup of the changed paths on extracted wires, by swaps that keep every
 # footprint (eco1_timing.tcl). The stage's own extraction reads setup about
 # 5 ps better than sign-off's (run eco1b: +7.3 ps here, +2.2 ps at sign-off),
 # and release 1.0's worst path, which the ECO does not touch, reads +26.6 ps
 # here (+20.1 ps at sign-off). A margin of 30 ps brings every path of the
 # ECO past release 1.0's worst setup with that difference to spare.
-eco1-timing: eco1-clean
+eco1-timing: eco1-route
 	$(ECO_STAGE) $(ECO_KEYS)/timing.key "$(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc" \
-	  "$(ECO_RESULTS)/5_9_eco1_clean.odb $(FLOW_RESULTS)/5_route.sdc $(ECO_DIR)/eco1_extract.tcl $(ECO_DIR)/eco1_timing.tcl" \
+	  "$(ECO_RESULTS)/5_9_eco1_merged.odb $(FLOW_RESULTS)/5_route.sdc $(ECO_DIR)/eco1_extract.tcl $(ECO_DIR)/eco1_timing.tcl" \
 	  $(MAKE) --no-print-directory eco1-timing-run
 
 eco1-timing-run:
-	env ECO_INPUT_DB=$(ECO_RESULTS)/5_9_eco1_clean.odb ECO_SPEF=$(ECO_RESULTS)/5_10_eco1_timing.spef \
+	env ECO_INPUT_DB=$(ECO_RESULTS)/5_9_eco1_merged.odb ECO_SPEF=$(ECO_RESULTS)/5_10_eco1_timing.spef \
 	  $(ORFS_ECO_LATE) run RUN_SCRIPT=$(ECO_DIR)/eco1_extract.tcl RUN_LOG_NAME_STEM=5_10_eco1_extract
 	test -f $(ECO_RESULTS)/5_10_eco1_timing.spef
-	env ECO_INPUT_DB=$(ECO_RESULTS)/5_9_eco1_clean.odb ECO_OUTPUT_DB=$(ECO_RESULTS)/5_route.odb \
+	env ECO_INPUT_DB=$(ECO_RESULTS)/5_9_eco1_merged.odb ECO_OUTPUT_DB=$(ECO_RESULTS)/5_route.odb \
 	  ECO_SPEF=$(ECO_RESULTS)/5_10_eco1_timing.spef ECO_VT_SETUP_MARGIN=30 \
 	  $(ORFS_ECO_LATE) run RUN_SCRIPT=$(ECO_DIR)/eco1_timing.tcl RUN_LOG_NAME_STEM=5_10_eco1_timing
 	test -f $(ECO_RESULTS)/5_route.odb
@@ -211,11 +194,11 @@ eco1-final-run:
 # coordinate of one such net and must see the comparison fail.
 eco1-wires: eco1-final
 	$(PYTHON) $(ECO_DIR)/compare_wires.py $(FLOW_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def \
-	  $(ECO_WORK)/routed_nets_clean.txt
+	  $(ECO_WORK)/routed_nets.txt
 
 eco1-wires-selftest: eco1-final
 	$(PYTHON) $(ECO_DIR)/compare_wires.py --selftest $(FLOW_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def \
-	  $(ECO_WORK)/routed_nets_clean.txt
+	  $(ECO_WORK)/routed_nets.txt
 
 # ------------------------------------------------------------------------------
 # Release 1.0 stays as built

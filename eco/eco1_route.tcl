@@ -106,20 +106,6 @@ proc crosses_patch { net } {
   return $found
 }
 
-# In a cleanup round (eco1_clean.sh) the nets to route again are named in
-# ECO_REROUTE_NETS, and no other net is released for crossing a patch cell.
-set reroute [dict create]
-if { [info exists ::env(ECO_REROUTE_NETS)] } {
-  set channel [open $::env(ECO_REROUTE_NETS)]
-  foreach name [split [string trim [read $channel]] "\n"] {
-    set net [$block findNet $name]
-    if { $net == "NULL" || [$net getWire] == "NULL" } {
-      utl::error FLW 8143 "Net $name to route again is missing or has no wire."
-    }
-    dict set reroute $name 1
-  }
-  close $channel
-}
 set to_route {}
 set held     {}
 set released 0
@@ -127,12 +113,7 @@ foreach net [$block getNets] {
   if { [$net getSigType] in {POWER GROUND} || [$net isSpecial] } {
     continue
   }
-  if { [dict size $reroute] > 0 } {
-    if { [dict exists $reroute [$net getName]] } {
-      odb::dbWire_destroy [$net getWire]
-      incr released
-    }
-  } elseif { [$net getWire] != "NULL" && [crosses_patch $net] } {
+  if { [$net getWire] != "NULL" && [crosses_patch $net] } {
     odb::dbWire_destroy [$net getWire]
     incr released
   }
@@ -143,32 +124,7 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 8140 "[llength $to_route] nets to route ($released of them cross a patch cell\
-  on M1 or M2, or are named to route again), [llength $held] nets keep their wires."
-
-# Keep-out boxes of a cleanup round: the router does not hold its wires to
-# the corner-spacing and end-of-line rules against the held shapes (which
-# it sees as fixed special wires), so each marker that the check of the
-# round before found between a routed and a held net becomes an obstruction
-# on its layer in the scratch copy. The routed DEF keeps only the routed
-# nets' wiring, so the obstructions never reach the database.
-if { [info exists ::env(ECO_BLOCKAGES)] } {
-  set channel [open $::env(ECO_BLOCKAGES)]
-  set count 0
-  foreach line [split [string trim [read $channel]] "\n"] {
-    if { $line eq "" } {
-      continue
-    }
-    lassign $line layer_name x0 y0 x1 y1
-    set layer [[ord::get_db_tech] findLayer $layer_name]
-    if { $layer == "NULL" } {
-      utl::error FLW 8144 "Unknown layer in keep-out box: $line"
-    }
-    odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
-    incr count
-  }
-  close $channel
-  utl::info FLW 8145 "$count keep-out boxes from the markers of the last check."
-}
+  on M1 or M2), [llength $held] nets keep their wires."
 
 # Shapes of a held wire, vias included, copied into special wires
 proc copy_shapes { net swire } {

@@ -409,3 +409,37 @@ the 30,000 markers of the lost patches. An attempt to route the 156 nets
 again in the full database with every other net kept as an ordinary,
 do-not-touch net took 22 min for the router's first pass and left 1,581
 violations, shorts among them, so it was stopped.
+
+12 Cleanup rounds (taken out) and the router's checker
+======================================================
+
+A cleanup stage was tried after run eco1c (commit cf32a06): the router's
+own checker (``drt::check_drc``) on the merged database, in the box of the
+patch cells grown by 30 um, then the nets of every marker that involves a
+routed net routed again in the scratch copy of the route stage, with the
+held nets of those markers routed too while the ECO's routed nets stayed
+within 1,800, and a keep-out obstruction at each other marker. The checker
+on the merged database counted 643 markers in the box, 250 of them with a
+routed net (the others lie between held nets of release 1.0 only, where
+sign-off finds none). One round routed 258 nets again, 90 of them held
+until then, with 115 keep-out boxes; the router left 9 to 11 violations
+against the keep-out boxes and held them for ten passes at about a minute
+each. The check of the merged result then counted 202 markers with a
+routed net, every one on a net routed in that round: the round moved the
+markers rather than removing them. The stage was stopped in its second
+round and taken out again (the ECO stages are those of commit e4fc5a8).
+The route stage, run again meanwhile under ``make`` (18.1 min, peak
+11.3 GB), wrote a merged database equal byte for byte to the one before.
+
+The cause was then checked directly. In the merged database of run eco1c
+the router's checker found 216 markers between a routed net and one of
+181 held nets (191 corner spacing, 21 end-of-line keep-out, 3 end-of-line
+spacing, 1 metal spacing). With those 181 held nets turned into pinless
+special nets carrying copies of their shapes, as the route stage shows
+them to the router, the same check found 1 of them. The router's checker
+does not apply the corner-spacing and end-of-line rules of M2 to M4
+between a routed wire and a special wire, so a route against held nets
+shown that way cannot see these rules. The route stage needs the held
+nets beside the routed ones as ordinary nets; the first try of that, in
+the full database with every held net kept as an ordinary do-not-touch
+net, took 22 min for the router's first pass (section 11).

@@ -37,6 +37,7 @@ routing (DRC is the router's count).
    eco1a          12     eco     -44.8        -2.23     +7.2      0      0       --
    eco1           12     eco     +20.1        0         +1.1      0      0       12,320
    eco1b          12     eco     +2.2         0         +1.1      --     --      12,320
+   eco1c          12     eco     +22.7        0         +1.1      0      218     12,320
    =============  =====  ======  ===========  ========  ========  =====  ======  =========
 
 The records below give cause and fix for each. ``signoff.csv`` holds the
@@ -79,3 +80,10 @@ main figures of the last recorded sign-off run, written by ``signoff run
   the swap stage's extraction dropped the wiring patches; eco1b reran that
   stage with extraction in a session of its own and passed the frozen,
   goals, electrical and slack checks.
+- *eco1c* (``eco1.rst``, sections 11 and 12): the timing stage at a 30 ps
+  margin and a full sign-off run, which passed all but routing rules and
+  DRC: 218 markers (the sign-off routing check's count, not the router's)
+  and 83 corner-spacing errors between nets that the ECO routed and held
+  nets, which the router could not see since it was shown the held nets as
+  special wires. A cleanup stage that routed the marked nets again the same
+  way moved the markers (250 to 202) and was taken out.

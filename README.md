@@ -10,7 +10,7 @@ dfe_clk and an asynchronous 250 MHz register ring.
 
 ![Routed design](runs/layout.png)
 
-The picture shows the routed block of release 1.1 (run eco1b): the capture store's eight
+The picture shows the routed block of release 1.1 (run eco1c): the capture store's eight
 macros on the south edge, the three energy macros and the serving-state
 macro on the north edge, the PLL keep-out in the southwest corner, and the
 standard cells shaded by density and coloured by unit. Synthesis flattens
@@ -28,100 +28,95 @@ patch that make applies to a copy, and its own sign-off configuration,
 against release 1.0 and the ECO's own targets. The ECO run is recorded in
 *Run eco1: peak-list floor on release 1.0*.
 
-Release 1.1 is not signed off. The full sign-off run of ECO 1 (run eco1,
-on the database that the ECO stages of commit 51f88a4 made) ended `SIGNOFF
-FAIL ernak_mgs_eco1: 24 passed; failed: routing, drc, lvs, electrical,
-goals, record`. It passed the patched bench with its two new runs,
-coverage, mutants, equivalence of the final netlist with the resynthesized
-patched RTL, the RTL comparison, the gate-level runs, crossings, setup and
-hold in both modes at SS, TT and FF, clocks, power, IR drop and the frozen
-table (ports, pins, pin order, outline and placement of release 1.0 kept;
-cells moved 0, cells removed 0, cells added 590 against the estimate of
-650). The own checks passed on the ECO database: scan shift through the
-new chain lengths, four-state reset, clock report, hold-buffer table,
-shift-mode risk, cell report and floorplan rules, each with its self-test.
-The misses stand in `signoff/pending` with their figures and causes:
+Release 1.1 is not signed off. Its latest full sign-off run (run eco1c, on
+the database that the ECO stages of commit e4fc5a8 make, whose timing
+stage works to a 30 ps setup margin) ended `SIGNOFF FAIL ernak_mgs_eco1
+(not signed off): 28 passed; failed: routing, drc`. It passed the patched
+bench with its two new runs, coverage, mutants, equivalence of the final
+netlist with the resynthesized patched RTL, the RTL comparison, the
+gate-level runs, crossings, setup and hold in both modes at SS, TT and FF
+(setup +22.7 ps at SS, against +20.1 ps in release 1.0), slew, capacitance
+and fanout, clocks, LVS, power, IR drop, the frozen table, the ECO's goals
+(cells added 590, removed 0, moved 0, resized 266, nets rerouted 1,692)
+and the record. The own checks passed on the same database: scan shift
+through the new chain lengths, four-state reset, clock report, hold-buffer
+table, shift-mode risk, cell report and floorplan rules, each with its
+self-test, and `make eco1-wires`, which finds the wiring of all 90,418 nets
+that the ECO did not route equal to release 1.0's, patches included.
 
-- Routing rules, DRC and the ECO target on rerouted nets (65,243 against
-  1,830): the last ECO stage, which swaps cells to SLVT on failing setup
-  paths, extracted parasitics and wrote the database in one session, and
-  extraction rewrote every wire and dropped the wiring's patches (22,212
-  M2 minimum-area and 29,228 V1 enclosure markers). The database before
-  that stage holds all 148,554 patches and the wires of release 1.0. The
-  stage now extracts in a session of its own.
-- LVS trace: 9 short M2 wire ends missing from the GDS, which the same
-  extraction is taken to have caused.
-- Slew: the patch's taps loaded the core reset synchronizer's output from 6
-  to 23 pins, which read 362.2 ps at SS against 320 ps. The timing stage
-  now swaps such a net's driver to SLVT, which cleared it in an own STA
-  session on the same wires.
+The two misses stand in `signoff/pending` with their figures:
+
+- Routing rules: 218 router markers (190 corner spacing, 33 end-of-line
+  keep-out, 4 end-of-line spacing, 1 metal spacing on M2 to M4), and DRC:
+  83 corner-spacing errors (34 M2.S.6, 49 M3.S.6), all around the patch and
+  all between a net that the ECO routed and a held net of release 1.0. The
+  route stage shows the held nets to the router as fixed special wires
+  (*Run eco1*, section 4), and the router's checker does not apply the
+  corner-spacing and end-of-line rules against special wires: with the 181
+  held nets of these markers turned into such wires, its checker saw 1 of
+  the 216 markers it had found between them and the routed nets. The route
+  stage's own count therefore ended at 0. A cleanup stage that routed the
+  nets of each marker again in the same way went from 250 to 202 markers
+  in one round and was taken out again; the route of the held nets beside
+  the patch has to change (*Run eco1*, section 12).
 - The ring_clk tree's mean latency is 11.9 ps ahead of core_clk's at FF,
   against the 10 ps match of *Ernak-MGS specification*, section 9 (15.7 ps
   in release 1.0). ECO 1 leaves the clock trees as they are.
-- The record check had no rows for the ECO configuration. They were
-  written since by a `--record` run on the database of run eco1.
 
-The slew and rerouted-net misses were then fixed in the last ECO stage and
-that stage and the final files were run again (run eco1b, with the ECO
-stages of commit daae4a8). A sign-off run of the checks they touch
-(`--only frozen,goals,electrical,slack`) on the corrected database passed
-slew, capacitance and fanout with no pin over a limit, setup and hold in
-both modes at every corner (setup +2.2 ps at SS, hold +1.1 ps at FF in mode
-shift), the frozen table, and the ECO targets: cells moved 0, cells removed
-0, cells added 590 (at most 1,300), nets rerouted 1,692 (at most 1,830).
-Its final DEF holds every one of the 148,554 wiring patches. Routing rules,
-DRC, LVS and the other checks were not run again on it, so they stay in
-`signoff/pending` with the figures of run eco1, and release 1.1 needs a
-full sign-off run of its corrected database.
+The lost wiring of run eco1 came from the extraction in the timing stage,
+which wrote the database in the same session; the stage now extracts in a
+session of its own, and the DEF round trip of the route stage was shown to
+keep every held net's wiring.
 
 Release 1.0 stays signed off and buildable: `make signoff-release1`
 rebuilds and signs it off alone, `make release1-check` compares its final
 database with the hash of run release1, and its figures stay in *Run
 release1: release 1.0 from a clean checkout*. The release 1.0 stages of the
-ECO run were reused from the build folder of run release1 by their stage
-keys, after the hash check, and were not rebuilt from a clean checkout in
-this run.
+ECO runs were reused from the build folder of run release1 by their stage
+keys, after the hash check; `make signoff` has not yet been run from a clean
+checkout for release 1.1.
 
-Targets against measured results. Figures marked eco1 come from run eco1,
-the full sign-off run of ECO 1 on its database (ECO stages of commit
-51f88a4), its own checks and the reports that `make views`, `make
-alignment` and `make hold-table` wrote from the same database. Figures
-marked 1.0 come from run release1 (`make signoff` from a clean checkout of
-commit 0cbca75).
+Targets against measured results. Figures marked eco1c come from run
+eco1c: the full sign-off run of ECO 1 on the database of the ECO stages of
+commit e4fc5a8, the own checks on that database (`make own-checks
+own-checks-selftest`, `make eco1-wires`) and the reports that `make views`
+and `make alignment` wrote from it. Figures marked 1.0 come from run
+release1 (`make signoff` from a clean checkout of commit 0cbca75).
 
 | Target | Limit | Measured | Source | Verdict |
 |---|---|---|---|---|
-| Restore, gap end to last word | 140 core cycles | 134 | eco1, bench `workload` | met |
-| Window search at LANES = 12 | 24,654 cycles | 23,624 | eco1, bench `workload` | met |
-| Bench, coverage, mutants | pass, 90%, 85% / 70% | pass (10 runs, two for the floor); 99.9% lines, 99.6% branches; 28 of 30 / 19 of 20 | eco1, `signoff` bench, coverage, mutants | met |
-| Gate-level bench, synthesized and final netlist | pass | 20 of 20 | eco1, `signoff` gatesim | met |
-| Equivalence, resynthesized patched RTL to final netlist | equal | 6 of 6 | eco1, `signoff` equiv | met |
-| RTL against final netlist, register by register | all match | 7 of 7 items | eco1, `signoff` rtl | met |
-| Setup and hold, mode func, SS/TT/FF | no violation | setup +20.1 ps SS; hold +29.5 / +17.4 / +5.2 ps | eco1, `signoff` slack | met |
-| Setup and hold, mode shift, SS/TT/FF | no violation | hold +1.2 / +1.5 / +1.1 ps | eco1, `signoff` slack | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | 24 pins on core_reset over 320 ps at SS, worst 362.2 ps | eco1, `signoff` electrical | missed |
-| Crossings | all listed and verified | 10 of 10 | eco1, `signoff` crossings | met |
-| Clock-tree slew at every tree pin | 80 ps (SDC) | 53.5 ps SS | eco1, `make clock-report` | met |
-| Insertion delay, core_clk / dfe_clk | 350 ps | 285.9 / 271.9 ps SS | eco1, `make clock-report` | met |
-| Skew, core_clk / dfe_clk / ring_clk | 80 ps | 63.4 / 13.1 / 21.1 ps SS | eco1, `make clock-report` | met |
-| SRAM clock lead at FF | 15 ps or more | all 12 | eco1, `make clock-report` | met |
-| dfe_clk and ring_clk mean latency against core_clk, FF | within 10 ps (*Ernak-MGS specification*, section 9) | dfe_clk 7.3 ps ahead; ring_clk 11.9 ps ahead | eco1, `make clock-report` | ring_clk missed by 1.9 ps |
-| Hold buffers | under 8% of cell area | 1,635 buffers, 119.2 um2, 0.97% | eco1, `make hold-table` | met |
-| Shift-mode hold on chain hops and SRAM inputs, FF | no violation | none negative | eco1, `make shift-risk` | met |
-| SLVT share | 35% of cells | 20.5% | eco1, `make cell-report` | met |
-| Utilization, own definition | 54% at floorplan | 54.2% floorplan, 55.8% routed | eco1, floorplan check, cell report | met at floorplan |
-| Floorplan and scan rules | pass | pass, 11,859 scan flops in 16 chains | eco1, floorplan check | met |
-| Scan shift through 16 chains | every chain, exact length | 11,859 flops, pass | eco1, `make scan-shift` | met |
-| No unknown control output after reset | four-state | pass (RTL and final netlist) | eco1, `make xcheck-netlist` | met |
-| Router violations, routing rules | 0 | 30,435 rule markers (lost wiring patches) | eco1, `signoff` routing | missed |
-| DRC | clean | 31,312 markers (lost wiring patches) | eco1, `signoff` drc | missed |
-| LVS, routing trace | clean | 9 M2 wire ends missing from the GDS | eco1, `signoff` lvs | missed |
-| ECO frozen table | ports, pins, pin order, outline, placement kept | 5 of 5 kept | eco1, `signoff` frozen | met |
-| ECO targets | cells moved 0, removed 0, added 1,300 or fewer, nets rerouted 1,830 or fewer | 0, 0, 590, 65,243 | eco1, `signoff` goals | nets rerouted missed |
-| Power at the workload, TT | reported | 66.5 mW | eco1, `signoff` power | figure |
-| Static IR drop | 3% per rail | 2.80% | eco1, `signoff` ir | met |
-| Hand-off views | built and read back | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC of both modes; read PASS | eco1, `make views` | met |
-| Cells | about 50,000 | 91,643 at synthesis, 92,391 routed | eco1 | over, see below |
+| Restore, gap end to last word | 140 core cycles | 134 | eco1c, bench `workload` | met |
+| Window search at LANES = 12 | 24,654 cycles | 23,624 | eco1c, bench `workload` | met |
+| Bench, coverage, mutants | pass, 90%, 85% / 70% | pass (10 runs, two for the floor); 99.9% lines, 99.6% branches; 28 of 30 / 19 of 20 | eco1c, `signoff` bench, coverage, mutants | met |
+| Gate-level bench, synthesized and final netlist | pass | 20 of 20 | eco1c, `signoff` gatesim | met |
+| Equivalence, resynthesized patched RTL to final netlist | equal | 6 of 6 | eco1c, `signoff` equiv | met |
+| RTL against final netlist, register by register | all match | 7 of 7 items | eco1c, `signoff` rtl | met |
+| Setup and hold, mode func, SS/TT/FF | no violation | setup +22.7 ps SS; hold +29.5 / +17.4 / +5.2 ps | eco1c, `signoff` slack | met |
+| Setup and hold, mode shift, SS/TT/FF | no violation | hold +1.2 / +1.5 / +1.1 ps | eco1c, `signoff` slack | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | no pin over a limit (13 of 13 items) | eco1c, `signoff` electrical | met |
+| Crossings | all listed and verified | 10 of 10 | eco1c, `signoff` crossings | met |
+| Clock-tree slew at every tree pin | 80 ps (SDC) | 53.5 ps SS | eco1c, `make clock-report` | met |
+| Insertion delay, core_clk / dfe_clk | 350 ps | 285.9 / 271.9 ps SS | eco1c, `make clock-report` | met |
+| Skew, core_clk / dfe_clk / ring_clk | 80 ps | 63.4 / 13.1 / 21.1 ps SS | eco1c, `make clock-report` | met |
+| SRAM clock lead at FF | 15 ps or more | all 12 | eco1c, `make clock-report` | met |
+| dfe_clk and ring_clk mean latency against core_clk, FF | within 10 ps (*Ernak-MGS specification*, section 9) | dfe_clk 7.3 ps ahead; ring_clk 11.9 ps ahead | eco1c, `make clock-report` | ring_clk missed by 1.9 ps |
+| Hold buffers | under 8% of cell area | 1,635 buffers, 119.2 um2, 0.97% | eco1c, `make hold-table` | met |
+| Shift-mode hold on chain hops and SRAM inputs, FF | no violation | none negative | eco1c, `make shift-risk` | met |
+| SLVT share | 35% of cells | 20.7% | eco1c, `make cell-report` | met |
+| Utilization, own definition | 54% at floorplan | 54.2% floorplan, 55.8% routed | eco1c, floorplan check, cell report | met at floorplan |
+| Floorplan and scan rules | pass | pass, 11,859 scan flops in 16 chains | eco1c, floorplan check | met |
+| Scan shift through 16 chains | every chain, exact length | 11,859 flops, pass | eco1c, `make scan-shift` | met |
+| No unknown control output after reset | four-state | pass (RTL and final netlist) | eco1c, `make xcheck-netlist` | met |
+| Router violations, routing rules | 0 | 218 markers between routed and held nets around the patch | eco1c, `signoff` routing | missed |
+| DRC | clean | 83 corner-spacing errors (M2.S.6, M3.S.6) around the patch | eco1c, `signoff` drc | missed |
+| LVS, routing trace | clean | 7 of 7 items | eco1c, `signoff` lvs | met |
+| ECO frozen table | ports, pins, pin order, outline, placement kept | 5 of 5 kept | eco1c, `signoff` frozen | met |
+| ECO targets | cells moved 0, removed 0, added 1,300 or fewer, nets rerouted 1,830 or fewer | 0, 0, 590, 1,692 (266 resized) | eco1c, `signoff` goals | met |
+| Wiring of nets the ECO did not route | as in release 1.0 | 90,418 of 90,418 equal | eco1c, `make eco1-wires` | met |
+| Power at the workload, TT | reported | 66.5 mW (leakage 1.8 mW) | eco1c, `signoff` power | figure |
+| Static IR drop | 3% per rail | 2.80% | eco1c, `signoff` ir | met |
+| Hand-off views | built and read back | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC of both modes; read PASS | eco1c, `make views` | met |
+| Cells | about 50,000 | 91,643 at synthesis, 92,391 routed | eco1c | over, see below |
 
 LANES is 12. The first synthesis gave 89,363 cells at the planned 16 lanes,
 and every value from 12 to 20 is above 50,000, so the smallest comes nearest.
@@ -147,7 +142,7 @@ mutant check runs only the sign-off bench, so it still counts 19 as a
 survivor, and no proof of it has been finished.
 
 Hold buffers by launch and capture clock are summarized below for mode
-shift at FF, taken from the table of run eco1 (`make hold-table`), which
+shift at FF, taken from the table of run eco1c (`make hold-table`), which
 the integration notes give in full for both modes at SS, TT and FF (section
 10). Each buffer is counted once, under the worst hold path through it.
 ECO 1 added no hold buffer, so the 1,635 buffers are those of release 1.0,
@@ -166,27 +161,33 @@ lead meets the macro input hold by skew.
 | total | 1,635 | 119.2 | 0.97% (limit 8%) |
 
 Closed on release 1.0: every locked limit and every own check. Closed on
-ECO 1: the function (bench, coverage, mutants, equivalence, RTL
-comparison, gate level), timing in both modes at every corner, clocks,
-crossings, power, IR drop, the frozen table and every own check. Open, and
-listed in `signoff/pending` or the integration notes (section 12):
+ECO 1 (run eco1c): the function (bench, coverage, mutants, equivalence, RTL
+comparison, gate level), timing in both modes at every corner with setup
+above release 1.0's, slew and loads, clocks, crossings, LVS, power, IR
+drop, the frozen table, the ECO's goals, the record and every own check.
+Open, and listed in `signoff/pending` or the integration notes (section
+12):
 
-- ECO 1 is not signed off: routing rules, DRC, LVS trace, slew, the target
-  on rerouted nets and the record check failed in run eco1, for the causes
-  given above.
+- ECO 1 is not signed off: routing rules (218 markers) and DRC (83
+  corner-spacing errors) failed in run eco1c, between nets that the ECO
+  routed and held nets beside them, for the cause given above.
+- `make signoff` has not been run from a clean checkout for release 1.1;
+  every run of ECO 1 reused release 1.0's stages from the build folder of
+  run release1 after the hash check, and no `--release` run of the ECO
+  configuration has been made.
 - Survivor 19 of the mutant draw is still counted by the sign-off mutant
   check. It has its own test (`make lane-gates`) and no proof.
 - The ring_clk tree leads core_clk by 11.9 ps at FF in release 1.1 (15.7
   ps in release 1.0), against the 10 ps match of *Ernak-MGS
   specification*, section 9.
-- The thinnest hold margins are in mode shift at FF: +1.1 ps in run eco1
-  (+2.2 ps in release 1.0, from `scan_in[2]`), and +5.2 ps in mode func
-  from `state_out_ready`. Both rest on the 0 ps minimum input delay.
+- The thinnest hold margins are in mode shift at FF: +1.1 ps in run eco1c,
+  from `scan_in[15]` to the head of chain 15, whose ring_clk leaf gained
+  the ECO's new chain-15 flops (+4.0 ps there in release 1.0, whose
+  thinnest was +2.2 ps from `scan_in[2]`), and +5.2 ps in mode func from
+  `state_out_ready`. Both rest on the 0 ps minimum input delay.
 - The ECO's route of the changed nets keeps every other wire, but reaches
   the database through a DEF and a detailed router that has to be kept
   away from the held wires (*Run eco1*, section 4).
-- `make signoff` was not run from a clean checkout for release 1.1; its
-  release 1.0 stages were reused from the build folder of run release1.
 - The SRAM timing views are typical only, so every path that touches a
   macro is an estimate.
 
@@ -227,14 +228,15 @@ global placement with the scan chains stitched, holds that database to its
 constraints and supplies (`flow-gate`), runs `signoff run --early` on it, and
 runs the floorplan check and its self-test on a deliberately faulty
 database. A dry run of `.ci/run` from a clean clone in a bare environment
-(`env -i`, empty HOME) took 16 min 12 s on commit daae4a8, beside no other
-run.
+(`env -i`, empty HOME) took 17 min 0 s on commit cf32a06, beside a 12-thread
+ECO route run; the ECO stages and sign-off files changed after it are not
+read by CI.
 
 The release command is `make signoff` with no arguments. It builds release
 1.0 (`flow-final`), checks its final database against the hash of run
 release1 (`release1-check`, with a self-test on a wrong hash), builds ECO 1
 on it (`eco1-final`), runs the full sign-off of the ECO configuration and
-every own check on the ECO database. `make signoff-release1` signs off
+every own check and the wiring comparison on the ECO database. `make signoff-release1` signs off
 release 1.0 alone, as before. Its thread counts
 are pinned in `flow/flow.mk` and the Makefile, so that a run repeats exactly
 on a machine of this kind: 8 threads from synthesis to the shift-mode hold
@@ -249,10 +251,11 @@ Detailed routing and the ECO each need about 30 GB of memory.
 | `make lane-gates`, `lane-gates-selftest` | correlator lane clock-gate enables against the specification over all bench runs; the same check with the group 2 enable tied on, which must fail |
 | `make survivor-proofs` | SBY proofs that surviving mutants 2 and 101 change no output, with controls that must fail |
 | `make flow-final` | synthesis to GDS under `build/flow`, with the routed-database ECO; stages whose inputs are unchanged are reused |
-| `make signoff` | release 1.0, its hash check, ECO 1, the full `signoff run` of ECO 1, and every own check with its self-test on the ECO database |
+| `make signoff` | release 1.0, its hash check, ECO 1, the full `signoff run` of ECO 1, every own check with its self-test on the ECO database, and the wiring comparison with its self-test |
 | `make signoff-release1` | `flow-final`, the full `signoff run` of release 1.0, and every own check with its self-test on its database |
-| `make eco1-final` | ECO 1 on the release 1.0 database under `build/eco1`: patched sources, their synthesis, patch, repair in modes func and shift, route of the changed nets, setup by Vt swap, final files; each stage is keyed on the content of its inputs |
+| `make eco1-final` | ECO 1 on the release 1.0 database under `build/eco1`: patched sources, their synthesis, patch, repair in modes func and shift, route of the changed nets, setup by Vt swap to a 30 ps margin on the stage's own extraction, final files; each stage is keyed on the content of its inputs and logs its wall time and peak memory to `build/eco1/keys/stage_times.txt` |
 | `make bench-eco1`, `survivor-proofs-eco1` | lock, design and bench of the ECO configuration; the SBY survivor proofs on the patched RTL |
+| `make eco1-wires`, `eco1-wires-selftest` | the wiring of every net that ECO 1 did not route against release 1.0's final DEF, patches included; the same comparison with one coordinate moved, which must fail |
 | `make release1-check`, `release1-check-selftest` | the release 1.0 database against its hash; the same check on a wrong hash, which must fail |
 | `make views` | GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and the SDC of each mode in `build/eco1/views` (`CHECK_RELEASE=1.0`: release 1.0's, in `build/views`), each read back once |
 | `make alignment`, `alignment-selftest` | worst setup and hold slack between the clock trees in each mode and corner, and the window for each pair of clock pins; the same report with core_clk 500 ps late, which must fail |
