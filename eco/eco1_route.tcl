@@ -177,11 +177,65 @@ foreach net $held {
   $net setSpecial
 }
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco1.rpt -allow_congestion -verbose
-foreach net $held {
-  $net clearSpecial
-  odb::dbWire_destroy [$net getWire]
+# The router's checker applies no corner-spacing or end-of-line rule between
+# a routed wire and a special wire, so held nets shown only as special
+# holders let the router place 218 corners and line ends too close to them
+# (run eco1c). With ECO_ROUTE_NEAR=1, every held net with a shape in a 2 um
+# bin that a guide of the nets to route touches keeps its own wire as an
+# ordinary do-not-touch net, which the checker sees in full, and loses its
+# holder. The router then meets violations between held nets that it may
+# not change and is stopped after 10 passes.
+set near_bins [dict create]
+set near 0
+if { [info exists ::env(ECO_ROUTE_NEAR)] && $::env(ECO_ROUTE_NEAR) } {
+  foreach net $to_route {
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      for { set bx [expr { [$box xMin] / $bin }] } { $bx <= [$box xMax] / $bin } { incr bx } {
+        for { set by [expr { [$box yMin] / $bin }] } { $by <= [$box yMax] / $bin } { incr by } {
+          dict set near_bins "$bx,$by" 1
+        }
+      }
+    }
+  }
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/5_8_eco1_route_drc.rpt -verbose 1
+proc holder_is_near { holder } {
+  global near_bins bin
+  foreach swire [$holder getSWires] {
+    foreach box [$swire getWires] {
+      for { set bx [expr { [$box xMin] / $bin }] } { $bx <= [$box xMax] / $bin } { incr bx } {
+        for { set by [expr { [$box yMin] / $bin }] } { $by <= [$box yMax] / $bin } { incr by } {
+          if { [dict exists $near_bins "$bx,$by"] } {
+            return 1
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+set far_holders {}
+foreach {net holder} $holders {
+  $net clearSpecial
+  if { [dict size $near_bins] > 0 && [holder_is_near $holder] } {
+    odb::dbNet_destroy $holder
+    $net setDoNotTouch 1
+    incr near
+  } else {
+    odb::dbWire_destroy [$net getWire]
+    lappend far_holders $net $holder
+  }
+}
+set holders $far_holders
+if { $near > 0 } {
+  utl::info FLW 8146 "$near held nets beside the nets to route keep their wires as do-not-touch nets."
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_8_eco1_route_drc.rpt -verbose 1 -droute_end_iter 10
+} else {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_8_eco1_route_drc.rpt -verbose 1
+}
+foreach net $held {
+  $net setDoNotTouch 0
+}
 
 set unrouted 0
 foreach net $to_route {
