@@ -125,10 +125,14 @@ eco1-route: eco1-shift
 	  $(MAKE) --no-print-directory eco1-route-run
 
 # The router works on a scratch copy, and the routed database is built from
-# the incoming DEF with the wiring of the routed nets spliced in.
+# the incoming DEF with the wiring of the routed nets spliced in. Held nets
+# beside the nets to route keep their own wires there as ordinary
+# do-not-touch nets (ECO_ROUTE_NEAR=1, eco1_route.tcl), since the router's
+# checker applies no corner-spacing or end-of-line rule against the special
+# holders of the other held nets.
 eco1-route-run:
 	rm -f $(ECO_RESULTS)/5_8_eco1_*.def $(ECO_RESULTS)/5_9_eco1_merged.odb
-	env ECO_INPUT_DB=$(ECO_RESULTS)/5_7_eco1_shift.odb ECO_CELLS_FILE=$(ECO_WORK)/cells_shift.txt \
+	env ECO_INPUT_DB=$(ECO_RESULTS)/5_7_eco1_shift.odb ECO_CELLS_FILE=$(ECO_WORK)/cells_shift.txt ECO_ROUTE_NEAR=1 \
 	  ECO_DEF_IN=$(ECO_RESULTS)/5_8_eco1_in.def ECO_DEF_ROUTED=$(ECO_RESULTS)/5_8_eco1_routed.def \
 	  ECO_ROUTED_NETS=$(ECO_WORK)/routed_nets.txt \
 	  $(ORFS_ECO_LATE) run RUN_SCRIPT=$(ECO_DIR)/eco1_route.tcl RUN_LOG_NAME_STEM=5_8_eco1_route

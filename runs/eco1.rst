@@ -443,3 +443,56 @@ shown that way cannot see these rules. The route stage needs the held
 nets beside the routed ones as ordinary nets; the first try of that, in
 the full database with every held net kept as an ordinary do-not-touch
 net, took 22 min for the router's first pass (section 11).
+
+13 Trial eco1e: held nets beside the route kept as ordinary nets
+================================================================
+
+The route stage was then tried with the held nets beside the nets to route
+kept as ordinary do-not-touch nets with their own wires: every held net
+with a shape in a 2 um bin that a global-route guide of the nets to route
+touches (12,793 nets) keeps its wire and loses its special holder, and
+the other 77,625 held nets stay holders. The trial ran a copy of the route
+script with that change on the shift repair's database outside ``make``,
+then the splice, the merge, the timing stage's two scripts and the ORFS
+final steps by hand in a folder of its own; the code is now the route
+stage's option ``ECO_ROUTE_NEAR=1`` (commit 1d67fb9), which ``eco/eco.mk``
+sets. The committed stages with the option have not yet run under
+``make``.
+
+The router's first pass took 6 min 50 s on 12 threads (2 min 44 s with
+holders only) and left 3,873 violations, then 331, 199, 118 and 114, where
+it stayed; it is stopped after 10 passes, as the remaining ones lie between
+held nets that it may not change. The detailed route took 20 min 40 s and
+peaked at 21.4 GB (the whole route script 32 min). The router's checker on
+the merged database found 7 markers between a routed and a held net (216
+with holders only), 75 among routed nets and 393 among held nets (393
+before: markers that sign-off's routing check does not find in release
+1.0). The timing stage swapped 288 cells and read +30.5 ps.
+
+Sign-off on that database, ``--only routing,drc,lvs,frozen,goals`` (in a
+second checkout whose build link named the trial's folder):
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 282 s
+   PASS  lvs          7 of 7 items passed, 458 s
+   FAIL  drc          3 of 4 items passed, 1125 s
+           fail pending/rule/*: nothing fails under the pending row ernak_mgs_eco1:drc:rule/*: remove the row
+   OPEN  routing      5 of 7 items passed, 1332 s
+           fail rules/Corner_Spacing/M4: 1 ... _051658_ and net10002 at 179.288 135.588 um
+           fail rules/Lef58EolKeepOut/M2: 3 ... _082419_ and inst:u_gap_sequencer.search_peak_floor[11]$_SDFFE_PN0P_ at 124.850 120.798 um ...
+
+DRC is clean, and 4 router markers are left: one corner on M4 between held
+net ``_051658_`` and routed net ``net10002``, and one end-of-line keep-out
+(three markers) between held net ``_082419_``, whose M2 wire of release 1.0
+ends beside the new flop ``u_gap_sequencer.search_peak_floor[11]``, and that
+flop. The second is not a routing fault: the stage releases only held nets
+whose M1 or M2 shapes cross a patch cell, and this wire ends within the
+keep-out of one without crossing it, so the release test needs the patch
+cells grown by the end-of-line keep-out (25 nm). The goals read cells added
+590, removed 0, moved 0, resized 275 and nets rerouted 1,700 (at most
+1,830); the goals that need bench and outline figures errored, as that run
+measured none.
+
+Not done on this trial: the full sign-off run, the own checks, and a run
+of the committed stages under ``make``.

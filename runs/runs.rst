@@ -38,6 +38,7 @@ routing (DRC is the router's count).
    eco1           12     eco     +20.1        0         +1.1      0      0       12,320
    eco1b          12     eco     +2.2         0         +1.1      --     --      12,320
    eco1c          12     eco     +22.7        0         +1.1      0      218     12,320
+   eco1e          12     eco     --           --        --        0      4       --
    =============  =====  ======  ===========  ========  ========  =====  ======  =========
 
 The records below give cause and fix for each. ``signoff.csv`` holds the
@@ -87,3 +88,7 @@ main figures of the last recorded sign-off run, written by ``signoff run
   nets, which the router could not see since it was shown the held nets as
   special wires. A cleanup stage that routed the marked nets again the same
   way moved the markers (250 to 202) and was taken out.
+- *eco1e* (``eco1.rst``, section 13): a trial of the route with the held
+  nets beside the routed ones kept as ordinary nets, checked for routing,
+  DRC, LVS and the frozen table only: DRC clean, 4 router markers left
+  (sign-off's count).

@@ -57,8 +57,15 @@ The two misses stand in `signoff/pending` with their figures:
   the 216 markers it had found between them and the routed nets. The route
   stage's own count therefore ended at 0. A cleanup stage that routed the
   nets of each marker again in the same way went from 250 to 202 markers
-  in one round and was taken out again; the route of the held nets beside
-  the patch has to change (*Run eco1*, section 12).
+  in one round and was taken out again (*Run eco1*, section 12). The route
+  stage now keeps the 12,793 held nets beside the nets to route as ordinary
+  do-not-touch nets (commit 1d67fb9, set in `eco/eco.mk`). A trial of that
+  route run by hand (trial eco1e, *Run eco1*, section 13) passed DRC, LVS
+  and the frozen table in sign-off and left 4 router markers: one M4
+  corner, and a held wire of release 1.0 that ends within the end-of-line
+  keep-out of a new flop, which the stage's release test (held wires that
+  cross a patch cell) does not catch. The committed stages with this route
+  have not run under `make` or through a full sign-off.
 - The ring_clk tree's mean latency is 11.9 ps ahead of core_clk's at FF,
   against the 10 ps match of *Ernak-MGS specification*, section 9 (15.7 ps
   in release 1.0). ECO 1 leaves the clock trees as they are.
@@ -170,7 +177,10 @@ Open, and listed in `signoff/pending` or the integration notes (section
 
 - ECO 1 is not signed off: routing rules (218 markers) and DRC (83
   corner-spacing errors) failed in run eco1c, between nets that the ECO
-  routed and held nets beside them, for the cause given above.
+  routed and held nets beside them, for the cause given above. The route
+  that keeps those held nets as ordinary nets left 4 router markers and no
+  DRC error in trial eco1e, but has not been built under `make` or fully
+  signed off.
 - `make signoff` has not been run from a clean checkout for release 1.1;
   every run of ECO 1 reused release 1.0's stages from the build folder of
   run release1 after the hash check, and no `--release` run of the ECO
@@ -228,9 +238,9 @@ global placement with the scan chains stitched, holds that database to its
 constraints and supplies (`flow-gate`), runs `signoff run --early` on it, and
 runs the floorplan check and its self-test on a deliberately faulty
 database. A dry run of `.ci/run` from a clean clone in a bare environment
-(`env -i`, empty HOME) took 17 min 0 s on commit cf32a06, beside a 12-thread
-ECO route run; the ECO stages and sign-off files changed after it are not
-read by CI.
+(`env -i`, empty HOME) took 19 min 14 s on commit 1d67fb9, beside a
+12-job sign-off run; later commits change only the ECO route stage's
+settings and the records, which CI does not read.
 
 The release command is `make signoff` with no arguments. It builds release
 1.0 (`flow-final`), checks its final database against the hash of run
