@@ -456,8 +456,11 @@ script with that change on the shift repair's database outside ``make``,
 then the splice, the merge, the timing stage's two scripts and the ORFS
 final steps by hand in a folder of its own; the code is now the route
 stage's option ``ECO_ROUTE_NEAR=1`` (commit 1d67fb9), which ``eco/eco.mk``
-sets. The committed stages with the option have not yet run under
-``make``.
+sets (commit 7543007). The committed stages then ran under ``make
+eco1-final`` (route stage 30.0 min with a peak of 20.36 GB, timing stage
+2.1 min with 2.18 GB) and wrote a merged database and a routed database
+(``5_route.odb``) equal byte for byte to the trial's, so the figures below
+hold for the database of the committed stages.
 
 The router's first pass took 6 min 50 s on 12 threads (2 min 44 s with
 holders only) and left 3,873 violations, then 331, 199, 118 and 114, where
@@ -494,5 +497,6 @@ cells grown by the end-of-line keep-out (25 nm). The goals read cells added
 1,830); the goals that need bench and outline figures errored, as that run
 measured none.
 
-Not done on this trial: the full sign-off run, the own checks, and a run
-of the committed stages under ``make``.
+Not done on this database: the full sign-off run and the own checks. The
+final files of the ``make`` run were still being written when this record
+was closed.

@@ -64,8 +64,9 @@ The two misses stand in `signoff/pending` with their figures:
   and the frozen table in sign-off and left 4 router markers: one M4
   corner, and a held wire of release 1.0 that ends within the end-of-line
   keep-out of a new flop, which the stage's release test (held wires that
-  cross a patch cell) does not catch. The committed stages with this route
-  have not run under `make` or through a full sign-off.
+  cross a patch cell) does not catch. The committed stages then ran under
+  `make eco1-final` and wrote the same routed database byte for byte; it
+  has not been through a full sign-off run.
 - The ring_clk tree's mean latency is 11.9 ps ahead of core_clk's at FF,
   against the 10 ps match of *Ernak-MGS specification*, section 9 (15.7 ps
   in release 1.0). ECO 1 leaves the clock trees as they are.
@@ -179,8 +180,8 @@ Open, and listed in `signoff/pending` or the integration notes (section
   corner-spacing errors) failed in run eco1c, between nets that the ECO
   routed and held nets beside them, for the cause given above. The route
   that keeps those held nets as ordinary nets left 4 router markers and no
-  DRC error in trial eco1e, but has not been built under `make` or fully
-  signed off.
+  DRC error in trial eco1e, whose routed database `make eco1-final` now
+  reproduces; it has not had a full sign-off run.
 - `make signoff` has not been run from a clean checkout for release 1.1;
   every run of ECO 1 reused release 1.0's stages from the build folder of
   run release1 after the hash check, and no `--release` run of the ECO
