@@ -8,14 +8,10 @@ PYTHON  ?= python3
 CONFIG  := signoff/ernak_mgs.toml
 SIGNOFF := signoff run $(CONFIG)
 
-ECO1_CONFIG  := signoff/ernak_mgs_eco1.toml
-SIGNOFF_ECO1 := signoff run $(ECO1_CONFIG)
-
 include flow/flow.mk
-include eco/eco.mk
 
 .PHONY: ci ci-placement test tables model vectors bench function early xcheck xcheck-selftest \
-        signoff signoff-run signoff-run-eco1 signoff-release1 bench-eco1 own-checks own-checks-selftest scan-shift xcheck-netlist \
+        signoff signoff-run own-checks own-checks-selftest scan-shift xcheck-netlist \
         clock-report hold-table shift-risk cell-report floorplan-final views picture survivor-proofs \
         lane-gates lane-gates-selftest alignment alignment-selftest
 
@@ -65,10 +61,6 @@ bench:
 function:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/function
 
-# The patched bench on the patched RTL of ECO 1
-bench-eco1: eco1-src
-	$(SIGNOFF_ECO1) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench_eco1
-
 early: flow-global-place
 	$(SIGNOFF) --early $(GLOBAL_PLACE_DB) -j $(SIGNOFF_JOBS)
 
@@ -76,19 +68,9 @@ early: flow-global-place
 # Sign-off of the routed design
 # ------------------------------------------------------------------------------
 
-# The own checks read the database of one release: CHECK_RELEASE=1.1 (the
-# default) takes ECO 1's, CHECK_RELEASE=1.0 the database of the flow alone.
-CHECK_RELEASE ?= 1.1
-
-ifeq ($(CHECK_RELEASE),1.0)
 FINAL_TARGET  := flow-final
 FINAL_RESULTS := $(FLOW_RESULTS)
 OWN_WORK      := build
-else
-FINAL_TARGET  := eco1-final
-FINAL_RESULTS := $(ECO_RESULTS)
-OWN_WORK      := build/eco1
-endif
 
 FINAL_DB      := $(FINAL_RESULTS)/6_final.odb
 FINAL_SPEF    := $(FINAL_RESULTS)/6_final.spef
@@ -103,9 +85,6 @@ SIGNOFF_RUN_JOBS ?= 12
 
 signoff-run: flow-final
 	$(SIGNOFF) -j $(SIGNOFF_RUN_JOBS) --out build/signoff/full
-
-signoff-run-eco1: eco1-final
-	$(SIGNOFF_ECO1) -j $(SIGNOFF_RUN_JOBS) --out build/signoff/eco1
 
 scan-shift: $(FINAL_TARGET)
 	bash scripts/scan_shift.sh $(FINAL_NETLIST) $(CHAIN_FILE) $(OWN_WORK)/scan_shift
@@ -172,30 +151,19 @@ views: $(VIEW_FLOW)
 picture: $(FINAL_TARGET)
 	klayout -b -r scripts/render_layout.py -rd src=$(FINAL_RESULTS)/6_final.def -rd dst=runs/layout.png
 
-# Release 1.1 is release 1.0 with ECO 1. Every check runs, and the target
-# fails afterwards if any of them failed.
+# Every check runs, and the target fails afterwards if any of them failed.
 signoff:
 	$(MAKE) flow-final
 	status=0; \
-	$(MAKE) release1-check release1-check-selftest || status=1; \
-	$(MAKE) eco1-final || exit 1; \
-	$(MAKE) signoff-run-eco1 || status=1; \
-	$(MAKE) -j 2 -k own-checks own-checks-selftest eco1-wires eco1-wires-selftest CHECK_RELEASE=1.1 || status=1; \
-	exit $$status
-
-# Release 1.0 alone, as it was signed off
-signoff-release1:
-	$(MAKE) flow-final
-	status=0; \
 	$(MAKE) signoff-run || status=1; \
-	$(MAKE) -j 2 -k own-checks own-checks-selftest CHECK_RELEASE=1.0 || status=1; \
+	$(MAKE) -j 2 -k own-checks own-checks-selftest || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-test: tables vectors model xcheck xcheck-selftest lane-gates lane-gates-selftest survivor-proofs function bench-eco1
+test: tables vectors model xcheck xcheck-selftest lane-gates lane-gates-selftest survivor-proofs function
 
 # Sign-off groups beside the flow
 ci:

@@ -59,7 +59,9 @@
       "+test=reset_traffic",
       "+test=reset_sweep",
       "+test=state_port",
-      "+test=ring_frames"
+      "+test=ring_frames",
+      "+test=peak_floor",
+      "+test=peak_floor_sweep"
     ]
   },
   "spec": "doc/specification.rst",

@@ -32,9 +32,12 @@ set_load 4.0 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
-# The SRAM Liberty is typical only, so its cells get 10% either way.
+# The SRAM Liberty is typical only. Its delays get 10% either way, and its
+# setup and hold checks are both lengthened by 10%.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram*]
+set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeram*]
+set_timing_derate -cell_check -late  1.10 [get_lib_cells */fakeram*]
 
 source /opt/signoff/sdc.tcl
 

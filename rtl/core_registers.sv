@@ -36,6 +36,7 @@ module core_registers (
   output logic [7:0]   state_words,
   output logic [63:0]  timing_advance,
   output logic [23:0]  phase_advance,
+  output logic [15:0]  peak_floor,
 
   output logic         arm,
   output logic         disarm,
@@ -79,6 +80,7 @@ module core_registers (
   localparam logic [7:0] ADDRESS_TIMING_ADV_HI = 8'h10;
   localparam logic [7:0] ADDRESS_PHASE_ADV     = 8'h11;
   localparam logic [7:0] ADDRESS_ENERGY_ADDR   = 8'h12;
+  localparam logic [7:0] ADDRESS_PEAK_FLOOR    = 8'h16;
 
   // The channels idle while either domain is in reset
   logic channel_reset;
@@ -142,6 +144,7 @@ module core_registers (
       state_words       <= 8'h80;
       timing_advance    <= '0;
       phase_advance     <= '0;
+      peak_floor        <= '0;
     end else if (write_taken) begin
       case (taken_address)
         ADDRESS_WINDOW_MASK:   window_mask              <= taken_data[3:0];
@@ -159,6 +162,7 @@ module core_registers (
         ADDRESS_TIMING_ADV_LO: timing_advance[31:0]     <= taken_data;
         ADDRESS_TIMING_ADV_HI: timing_advance[63:32]    <= taken_data;
         ADDRESS_PHASE_ADV:     phase_advance            <= taken_data[23:0];
+        ADDRESS_PEAK_FLOOR:    peak_floor               <= taken_data[15:0];
         default:               ;
       endcase
     end
@@ -188,7 +192,9 @@ module core_registers (
 
   logic report_acknowledge_sync;
   logic report_idle;
+  logic report_take;
   logic overrun;
+  logic aborted_held;
 
   sync_2ff u_report_acknowledge_sync (
     .clk (clk),
@@ -197,6 +203,7 @@ module core_registers (
   );
 
   assign report_idle = !report_request && !report_acknowledge_sync;
+  assign report_take = report_send && report_idle && !channel_reset;
 
   // A report that meets a busy channel is dropped and flagged in the next
   // one. A ring reset drops the report in flight and clears the flag.
@@ -220,6 +227,19 @@ module core_registers (
     end
   end
 
+  // The search control clears ABORTED after every report, sent or not, so a
+  // report that is dropped (busy channel or ring reset) hands its ABORTED to
+  // the next one taken. Only a core reset clears it otherwise.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      aborted_held <= 1'b0;
+    end else if (report_take) begin
+      aborted_held <= 1'b0;
+    end else if (report_send && report_status[12]) begin
+      aborted_held <= 1'b1;
+    end
+  end
+
   // The peak list is reported empty when no window was captured, because
   // the combiner still holds the list of an earlier search then. Bits 30 to
   // 28 of a peak word are always zero and are not registered.
@@ -227,7 +247,7 @@ module core_registers (
 
   always_ff @(posedge clk) begin
     if (report_send && report_idle) begin
-      ring_report_status <= {report_status[14], overrun, report_status[12:0]};
+      ring_report_status <= {report_status[14], overrun, report_status[12] || aborted_held, report_status[11:0]};
       ring_report_stamps <= report_stamps;
       ring_report_cycles <= report_cycles;
       for (int index = 0; index < 4; index++) begin

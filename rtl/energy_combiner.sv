@@ -10,6 +10,7 @@ module energy_combiner (
   input  logic         window_start,
   input  logic         fresh,
   input  logic [4:0]   energy_shift,
+  input  logic [15:0]  peak_floor,
   input  logic         abort,
   input  logic         search_active,
 
@@ -357,6 +358,7 @@ module energy_combiner (
     .clk               (clk),
     .reset             (reset),
     .clear             (window_start),
+    .floor             (peak_floor),
     .candidate_valid   (candidate_valid),
     .candidate_energy  (candidate_energy),
     .candidate_timing  (candidate_timing),

@@ -158,6 +158,7 @@ module ernak_mgs #(
   logic [31:0] search_doppler_base;
   logic [31:0] search_doppler_step;
   logic [4:0]  search_energy_shift;
+  logic [15:0] search_peak_floor;
   logic        correlator_busy;
   logic        result_valid;
   logic [15:0] result_re;
@@ -214,6 +215,7 @@ module ernak_mgs #(
     .window_start       (search_start),
     .fresh              (search_fresh),
     .energy_shift       (search_energy_shift),
+    .peak_floor         (search_peak_floor),
     .abort              (search_abort),
     .search_active      (search_active),
     .result_valid       (result_valid),
@@ -273,6 +275,7 @@ module ernak_mgs #(
   logic [31:0]  doppler_base;
   logic [31:0]  doppler_step;
   logic [4:0]   energy_shift;
+  logic [15:0]  peak_floor;
   logic         command_arm;
   logic         command_disarm;
   logic         command_new_accum;
@@ -296,6 +299,7 @@ module ernak_mgs #(
     .doppler_base        (doppler_base),
     .doppler_step        (doppler_step),
     .energy_shift        (energy_shift),
+    .peak_floor          (peak_floor),
     .arm                 (command_arm),
     .disarm              (command_disarm),
     .new_accum           (command_new_accum),
@@ -316,6 +320,7 @@ module ernak_mgs #(
     .search_doppler_base (search_doppler_base),
     .search_doppler_step (search_doppler_step),
     .search_energy_shift (search_energy_shift),
+    .search_peak_floor   (search_peak_floor),
     .correlator_busy     (correlator_busy),
     .combiner_busy       (combiner_busy),
     .window_done         (window_done),
@@ -376,6 +381,7 @@ module ernak_mgs #(
     .state_words          (state_words),
     .timing_advance       (timing_advance),
     .phase_advance        (phase_advance),
+    .peak_floor           (peak_floor),
     .arm                  (command_arm),
     .disarm               (command_disarm),
     .new_accum            (command_new_accum),

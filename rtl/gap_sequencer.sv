@@ -17,6 +17,7 @@ module gap_sequencer (
   input  logic [31:0] doppler_base,
   input  logic [31:0] doppler_step,
   input  logic [4:0]  energy_shift,
+  input  logic [15:0] peak_floor,
   input  logic        arm,
   input  logic        disarm,
   input  logic        new_accum,
@@ -40,6 +41,7 @@ module gap_sequencer (
   output logic [31:0] search_doppler_base,
   output logic [31:0] search_doppler_step,
   output logic [4:0]  search_energy_shift,
+  output logic [15:0] search_peak_floor,
   input  logic        correlator_busy,
   input  logic        combiner_busy,
   input  logic        window_done,
@@ -403,6 +405,7 @@ module gap_sequencer (
       search_doppler_base <= '0;
       search_doppler_step <= '0;
       search_energy_shift <= '0;
+      search_peak_floor   <= '0;
       cycle_count         <= '0;
       report_cycles       <= '0;
       report_send         <= 1'b0;
@@ -472,6 +475,7 @@ module gap_sequencer (
                 search_doppler_base <= doppler_base;
                 search_doppler_step <= doppler_step;
                 search_energy_shift <= energy_shift;
+                search_peak_floor   <= peak_floor;
               end
             end
           end

@@ -7,6 +7,7 @@ module peak_list (
   input  logic         clk,
   input  logic         reset,
   input  logic         clear,
+  input  logic [15:0]  floor,
   input  logic         candidate_valid,
   input  logic [15:0]  candidate_energy,
   input  logic [7:0]   candidate_timing,
@@ -27,6 +28,12 @@ module peak_list (
   // Insertion
   // --------------------------------------------------------------------------
 
+  // A candidate below the floor leaves the list as it is. The floor compare
+  // runs beside the entry compares and only gates the update.
+  logic above_floor;
+
+  assign above_floor = candidate_energy >= floor;
+
   // An entry of equal value stays ahead of the candidate, so ties keep the
   // earlier one. The list is sorted, so stays is a run of ones from entry 0
   // and the candidate lands just after the run.
@@ -45,7 +52,7 @@ module peak_list (
         entry_pss[index]     <= 2'd0;
         entry_doppler[index] <= 2'd0;
       end
-    end else if (candidate_valid) begin
+    end else if (candidate_valid && above_floor) begin
       for (int index = 3; index > 0; index--) begin
         if (lands[index]) begin
           entry_valid[index]   <= 1'b1;

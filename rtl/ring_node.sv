@@ -63,6 +63,7 @@ module ring_node (
   localparam logic [7:0] ADDRESS_ENERGY_DATA_LO = 8'h13;
   localparam logic [7:0] ADDRESS_ENERGY_DATA_HI = 8'h14;
   localparam logic [7:0] ADDRESS_ENERGY_STATUS  = 8'h15;
+  localparam logic [7:0] ADDRESS_PEAK_FLOOR     = 8'h16;
   localparam logic [7:0] ADDRESS_REPORT_STATUS  = 8'h20;
   localparam logic [7:0] ADDRESS_PEAK0          = 8'h21;
   localparam logic [7:0] ADDRESS_PEAK1          = 8'h22;
@@ -82,19 +83,21 @@ module ring_node (
   localparam logic [7:0] STATUS_BUSY = 8'h04;
 
   function automatic logic address_known(input logic [7:0] address);
-    return address <= ADDRESS_ENERGY_STATUS
+    return address <= ADDRESS_PEAK_FLOOR
         || (address >= ADDRESS_REPORT_STATUS && address <= ADDRESS_IRQ_CLEAR);
   endfunction
 
   function automatic logic address_read_only(input logic [7:0] address);
     return address == ADDRESS_ID
         || address == ADDRESS_STATUS
-        || (address >= ADDRESS_ENERGY_DATA_LO && address <= ADDRESS_SEARCH_CYCLES);
+        || (address >= ADDRESS_ENERGY_DATA_LO && address <= ADDRESS_ENERGY_STATUS)
+        || (address >= ADDRESS_REPORT_STATUS && address <= ADDRESS_SEARCH_CYCLES);
   endfunction
 
   function automatic logic address_core(input logic [7:0] address);
     return address == ADDRESS_COMMAND
-        || (address >= ADDRESS_WINDOW_MASK && address <= ADDRESS_ENERGY_ADDR);
+        || (address >= ADDRESS_WINDOW_MASK && address <= ADDRESS_ENERGY_ADDR)
+        || address == ADDRESS_PEAK_FLOOR;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -202,6 +205,7 @@ module ring_node (
   logic [63:0] timing_advance;
   logic [23:0] phase_advance;
   logic [9:0]  energy_read_address;
+  logic [15:0] peak_floor;
 
   logic [63:0] energy_value;
   logic [9:0]  energy_value_address;
@@ -250,6 +254,7 @@ module ring_node (
       ADDRESS_ENERGY_DATA_LO: register_value = energy_value[31:0];
       ADDRESS_ENERGY_DATA_HI: register_value = energy_value[63:32];
       ADDRESS_ENERGY_STATUS:  register_value = {20'd0, energy_value_address, 1'b0, energy_valid};
+      ADDRESS_PEAK_FLOOR:     register_value = {16'd0, peak_floor};
       ADDRESS_REPORT_STATUS:  register_value = {17'd0, mirror_status};
       ADDRESS_PEAK0:          register_value = {mirror_peak[0][28], 3'd0, mirror_peak[0][27:0]};
       ADDRESS_PEAK1:          register_value = {mirror_peak[1][28], 3'd0, mirror_peak[1][27:0]};
@@ -404,6 +409,7 @@ module ring_node (
       timing_advance      <= '0;
       phase_advance       <= '0;
       energy_read_address <= '0;
+      peak_floor          <= '0;
       for (int w = 0; w < 4; w++) begin
         window_start[w] <= '0;
       end
@@ -425,6 +431,7 @@ module ring_node (
         ADDRESS_TIMING_ADV_HI: timing_advance[63:32] <= frame_data;
         ADDRESS_PHASE_ADV:     phase_advance         <= frame_data[23:0];
         ADDRESS_ENERGY_ADDR:   energy_read_address   <= frame_data[9:0];
+        ADDRESS_PEAK_FLOOR:    peak_floor            <= frame_data[15:0];
         default:               ;
       endcase
     end

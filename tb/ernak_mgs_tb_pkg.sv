@@ -165,7 +165,7 @@ package ernak_mgs_tb_pkg;
                                         input logic [31:0] doppler_base,
                                         input logic [31:0] doppler_step,
                                         input int shift, input bit fresh,
-                                        input int index);
+                                        input int index, input int floor = 0);
     int          pair   [4][WINDOW_WORDS];
     int          sum_p  [2][WINDOW_WORDS];
     int          sum_q  [2][WINDOW_WORDS];
@@ -266,7 +266,9 @@ package ernak_mgs_tb_pkg;
               word[16 * doppler +: 16] = 16'(value);
             end
             store[index][pss][tau] = word;
-            offer_peak(value, pss, tau, doppler);
+            if (value >= floor) begin
+              offer_peak(value, pss, tau, doppler);
+            end
           end
         end
       end
