@@ -351,7 +351,8 @@ When a search ends, the core sends one report to the ring side with a
 four-phase handshake. The report is copied into the results mirror
 (REPORT_STATUS, PEAK0 to PEAK3, STAMP0 to STAMP3, SEARCH_CYCLES) and
 ``results_irq`` rises. It stays high until the host writes IRQ_CLEAR with bit
-0 set, which completes the handshake. The mirror keeps its values until the
+0 set, which completes the handshake. ``results_irq`` falls at the ring_clk
+edge after the one that takes the status byte of the IRQ_CLEAR frame. The mirror keeps its values until the
 next report.
 
 .. table:: REPORT_STATUS
@@ -411,8 +412,11 @@ answered when the search ends or is aborted), by a four-phase handshake that
 fills ENERGY_DATA_LO, ENERGY_DATA_HI and the address in ENERGY_STATUS and sets
 ``ENERGY_STATUS.VALID``. Bin *d* of the word is bits 16d+15:16d of the 64-bit
 value ENERGY_DATA_HI:ENERGY_DATA_LO. A request with PSS 3 is answered with
-zeros. A new request before the answer replaces the old one. A reset of
-either domain cancels a request.
+zeros. With no search running, VALID is set within 10 ring_clk cycles of the
+status byte of the ENERGY_ADDR write. A new request before the answer replaces the old one. A reset of
+either domain cancels a request. A core_clk reset alone leaves ENERGY_DATA_LO,
+ENERGY_DATA_HI and ENERGY_STATUS as they were, VALID included. A ring_clk
+reset clears them.
 
 5 DFE stream
 ============
@@ -438,6 +442,9 @@ transfer.
 At gap start the block raises ``state_in_ready`` and takes exactly N words,
 N being STATE_WORDS clamped to 2 to 128 and latched at gap start. The tracking
 block must freeze its loops and send its state in order, word 0 first.
+``state_in_ready`` rises at the third core_clk edge after the nominal gap
+start edge, so the first word can be taken at the fourth. Before the last word
+it can be low for one cycle after an edge at which ``state_in_valid`` was low.
 ``state_in_ready`` is low at every other time. Word 0 is the timing counter
 (64 bits). Word 1 holds the NCO phase in bits 31:0 and the NCO frequency
 (phase increment per 3.84 Msps sample) in bits 63:32. Words 2 to N-1 hold loop
@@ -491,8 +498,10 @@ DFE_GAIN is latched by the front end at each window start.
 A window captures 1,024 samples at 7.68 Msps, which take 147,456 core_clk
 cycles. The first sample s0 is the first front-end output sample completed at
 or after the dfe_clk edge that follows the one at which the front end first
-samples capture enable high. Capture enable rises at most 2 core_clk cycles
-after the window start edge, so a window needs at most 147,616 cycles from
+samples capture enable high. Output sample s is completed at the tenth dfe_clk
+edge after the one at which the pin register takes input sample 16s + 15.
+Capture enable rises 2 core_clk cycles after the window start edge, so a
+window needs at most 147,616 cycles from
 its start to its last word. s0 is reported in STAMP\ *w*. The gain is taken
 at the dfe_clk edge that first samples capture enable high and scales every
 sample of the window. A window ends at once, with no further word, when the
@@ -607,10 +616,15 @@ The rules below settle cases that the tables leave open.
 - STAMP\ *w* is cleared at gap start. SEARCH_CYCLES counts from a window's
   search start to its last energy write, and is 0 in a report with no window
   searched.
+- A search of n windows raises ``results_irq`` at most n x SEARCH_CYCLES + 40
+  core_clk cycles after it starts, and a report with no window searched at
+  most 40 core_clk cycles after the nominal gap end.
 - ARM and DISARM in one write leave the schedule disarmed. An ARM in the
   cycle of a gap start arms the schedule for the next match.
-- ABORTED is cleared when a report is sent and by a core_clk reset. A ring_clk
-  reset clears a pending OVERRUN, and a report that ends while ring_clk is in
+- ABORTED is cleared when a report is sent and by a core_clk reset. A report
+  that is discarded, because the channel is busy or ring_clk is in reset,
+  passes its ABORTED on to the next report that is sent. A reset of either
+  domain clears a pending OVERRUN, and a report that ends while ring_clk is in
   reset is discarded without OVERRUN.
 - ENERGY_STATUS holds the address of the request that its data answers.
   ENERGY_PENDING falls only after VALID has been set.
