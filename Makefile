@@ -13,7 +13,7 @@ include flow/flow.mk
 .PHONY: ci ci-placement test tables model vectors bench function early xcheck xcheck-selftest \
         signoff signoff-run own-checks own-checks-selftest scan-shift xcheck-netlist \
         clock-report hold-table shift-risk cell-report floorplan-final views picture survivor-proofs \
-        lane-gates lane-gates-selftest alignment alignment-selftest
+        lane-gates lane-gates-selftest bench-lanes bench-lanes-selftest alignment alignment-selftest
 
 # ------------------------------------------------------------------------------
 # Generated sources and the reference model
@@ -44,6 +44,14 @@ lane-gates:
 
 lane-gates-selftest:
 	bash scripts/lane_gates.sh --selftest
+
+# Every bench run at 12 and 20 lanes, and report_abort failing on the report
+# sender without the held ABORTED flag
+bench-lanes:
+	bash scripts/bench_lanes.sh
+
+bench-lanes-selftest:
+	bash scripts/bench_lanes.sh --selftest
 
 # SBY proofs that two surviving mutants change no output
 survivor-proofs:
@@ -152,18 +160,19 @@ picture: $(FINAL_TARGET)
 	klayout -b -r scripts/render_layout.py -rd src=$(FINAL_RESULTS)/6_final.def -rd dst=runs/layout.png
 
 # Every check runs, and the target fails afterwards if any of them failed.
+# The own checks run two at a time beside the sign-off run.
 signoff:
 	$(MAKE) flow-final
 	status=0; \
-	$(MAKE) signoff-run || status=1; \
-	$(MAKE) -j 2 -k own-checks own-checks-selftest || status=1; \
+	$(MAKE) -j 3 -k signoff-run own-checks own-checks-selftest || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-test: tables vectors model xcheck xcheck-selftest lane-gates lane-gates-selftest survivor-proofs function
+test: tables vectors model xcheck xcheck-selftest lane-gates lane-gates-selftest bench-lanes bench-lanes-selftest \
+      survivor-proofs function
 
 # Sign-off groups beside the flow
 ci:

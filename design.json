@@ -61,7 +61,8 @@
       "+test=state_port",
       "+test=ring_frames",
       "+test=peak_floor",
-      "+test=peak_floor_sweep"
+      "+test=peak_floor_sweep",
+      "+test=report_abort"
     ]
   },
   "spec": "doc/specification.rst",

@@ -546,7 +546,7 @@ The outcome where two requests meet on one resource is given below.
    gap starts while a search runs        the search is aborted at once, the
                                          new-accumulation flag is set, no
                                          report is sent for it, and the next
-                                         report has ABORTED set
+                                         report sent has ABORTED set
    armed start time while a gap or its   the start is skipped, the schedule
    restore is still running              stays armed for the next match
    window start before the previous      the later window is MISSED

@@ -453,7 +453,8 @@ The macros are the kit's fakerams, listed below.
 
 Each macro is single-port, with 218 ps clock to output and 50 ps setup and
 hold. A read returns the old word. Its Liberty is typical only, so a 10%
-derate applies at every corner. Every macro input is driven straight from a
+derate applies at every corner, to the delays and to the setup and hold
+checks alike, which are therefore timed as 55 ps. Every macro input is driven straight from a
 register, and read data is registered before any logic other than the capture
 store's read multiplexer. fakeram7_128x64 ships no model, so the project
 provides one.

@@ -3226,6 +3226,166 @@ module ernak_mgs_tb;
     end
   endtask
 
+  // --------------------------------------------------------------------------
+  // report_abort
+  // --------------------------------------------------------------------------
+
+  localparam int ABORT_OFFSET = 5000;
+
+  // Gap with no window, 300 cycles long, whose report must read exactly
+  // `expected`. The report is left unacknowledged.
+  task automatic exact_report_gap(input logic [31:0] expected, input string what);
+    gap_config_t config_value;
+    longint      strobe_edge;
+
+    config_value = short_config(2, 300);
+    program_config(config_value);
+    arm_schedule();
+    strobe_edge = core_cycle + 40;
+    start_gap(config_value, strobe_edge, 0, 100, 100, 0);
+    expect_report_after(plan_end_edge);
+    wait_restore(what);
+    wait_report(core_cycle + 4000, what);
+    read_report();
+    check_report_status(expected, what);
+    check_empty_peaks(what);
+  endtask
+
+  // Window 0 alone, starting 500 cycles into the gap and complete 400
+  // cycles before its end
+  function automatic gap_config_t window_config();
+    gap_config_t config_value = short_config(2, 0);
+    config_value.window_mask  = 4'h1;
+    config_value.win_start[0] = 24'd500;
+    config_value.gap_length   = 24'(500 + WINDOW_SPAN + 400);
+    return config_value;
+  endfunction
+
+  // Gap with window 0 captured. Its search starts 3 cycles after the nominal
+  // gap end, at `search_edge`.
+  task automatic searched_gap(input string what, output longint search_edge);
+    gap_config_t config_value;
+    longint      strobe_edge;
+
+    config_value = window_config();
+    program_config(config_value);
+    arm_schedule();
+    strobe_edge = core_cycle + 40;
+    start_gap(config_value, strobe_edge, 0, 100, 100, 0);
+    search_edge = plan_end_edge + 3;
+    wait_for_edge(plan_end_edge);
+    wait_restore(what);
+  endtask
+
+  // Gap programmed and armed during the search that starts at `search_edge`,
+  // with its nominal start edge ABORT_OFFSET cycles into that search. The
+  // search is aborted at once and sends no report.
+  task automatic aborting_gap(input gap_config_t config_value, input longint search_edge,
+                              input string what);
+    longint      start_edge;
+    logic [31:0] value;
+
+    start_edge = search_edge + ABORT_OFFSET;
+    wait_for_edge(search_edge + 1);
+    program_config(config_value);
+    arm_schedule();
+    read_status(value);
+    check(value[STATUS_SEARCH_ACTIVE] && value[STATUS_ARMED],
+          $sformatf("%s: STATUS %h before the gap start, expected a search running and the schedule armed",
+                    what, value));
+    start_gap(config_value, start_edge - longint'(config_value.gap_start), 0, 100, 100, 0);
+
+    // The aborted search would have run for at least WINDOW_NOMINAL cycles
+    wait_for_edge(start_edge + 40);
+    read_status(value);
+    check(!value[STATUS_SEARCH_ACTIVE] && value[STATUS_GAP_ACTIVE],
+          $sformatf("%s: STATUS %h after the gap start, expected the search aborted and the gap active",
+                    what, value));
+  endtask
+
+  // The report that is due while R1 is still unacknowledged is discarded.
+  // R1 must then still be in the mirror, without ABORTED.
+  task automatic read_first_report(input string what);
+    check(results_irq, $sformatf("%s: results_irq fell without IRQ_CLEAR", what));
+    read_report();
+    check_report_status(32'h0, what);
+    check_empty_peaks(what);
+    clear_irq();
+  endtask
+
+  // Each task call is inlined into the test's process when the bench is
+  // built, so the three parts share one loop and each step has a single
+  // call site. That keeps the compile time of the bench in bounds.
+  task automatic run_report_abort();
+    gap_config_t config_value;
+    longint      search_edge;
+    longint      search_end;
+    logic [31:0] value;
+    logic [31:0] expected;
+    string       part_name [3];
+    string       gap_name [2];
+
+    watchdog_cycles   = 1000000;
+    out_ready_percent = 100;
+    initial_reset(1'b0);
+
+    // Part 0: C has no window and ends with R1 unacknowledged. Part 1: C has
+    // a captured window, searched to its end with R1 unacknowledged. Part 2:
+    // C ends while ring_clk is in reset, with no report pending.
+    part_name = '{"gap C", "gap C with a window", "gap C with a ring reset"};
+    gap_name  = '{"D", "after D"};
+    for (int part = 0; part < 3; part++) begin
+      if (part < 2) begin
+        exact_report_gap(32'h0, $sformatf("%s: gap A", part_name[part]));
+      end
+      searched_gap($sformatf("%s: gap B", part_name[part]), search_edge);
+
+      config_value = (part == 1) ? window_config() : short_config(2, (part == 2) ? 2000 : 300);
+      aborting_gap(config_value, search_edge, part_name[part]);
+
+      if (part == 1) begin
+        wait_for_edge(plan_end_edge);
+        wait_restore(part_name[part]);
+        search_end = plan_end_edge + 3 + WINDOW_LIMIT + 40;
+        wait_for_edge(plan_end_edge + 2000);
+        read_status(value);
+        check(value[STATUS_SEARCH_ACTIVE],
+              $sformatf("%s: STATUS %h, expected its search running", part_name[part], value));
+        wait_for_edge(search_end + 20);
+        read_status(value);
+        check(!value[STATUS_SEARCH_ACTIVE],
+              $sformatf("%s: STATUS %h %0d cycles after its search start", part_name[part], value,
+                        search_end + 20 - plan_end_edge - 3));
+      end
+
+      // The reset runs from 300 cycles before the nominal gap end to about
+      // 140 after it, far beyond the synchronizer delays on both sides.
+      if (part == 2) begin
+        wait_for_edge(plan_end_edge - 300);
+        @(negedge ring_clk);
+        ring_reset_pulse(100);
+        wait_restore(part_name[part]);
+        wait_ready();
+        core_wait(2000);
+        check(!results_irq, $sformatf("%s: results_irq high after the reset", part_name[part]));
+        expect_register(REG_REPORT_STATUS, 32'h0, $sformatf("%s: mirror after the reset", part_name[part]));
+      end else begin
+        if (part == 0) begin
+          wait_restore(part_name[part]);
+        end
+        wait_for_edge(plan_end_edge + 200);
+        read_first_report($sformatf("%s: R1", part_name[part]));
+      end
+
+      // Gap D carries ABORTED, the gap after it nothing
+      for (int gap = 0; gap < 2; gap++) begin
+        expected = (gap == 1) ? 32'h0 : report_value(4'h0, 4'h0, 4'h0, 1'b1, part < 2, 1'b0);
+        exact_report_gap(expected, $sformatf("%s: gap %s", part_name[part], gap_name[gap]));
+        clear_irq();
+      end
+    end
+  endtask
+
   initial begin : main
     core_rst_n      = 1'b0;
     dfe_rst_n       = 1'b0;
@@ -3291,6 +3451,7 @@ module ernak_mgs_tb;
       "ring_frames":      run_ring_frames();
       "peak_floor":       run_peak_floor();
       "peak_floor_sweep": run_peak_floor_sweep();
+      "report_abort":     run_report_abort();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
