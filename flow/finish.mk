@@ -20,13 +20,36 @@ FINAL_OUTPUTS := $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_fill.sdc \
 flow-final-files: $(FINAL_OUTPUTS)
 
 # ------------------------------------------------------------------------------
+# Mode func setup
+# ------------------------------------------------------------------------------
+
+# The routed-database ECO repairs mode shift alone. Setup in mode func is then
+# met by threshold swaps on the ECO's database (close.tcl), with parasitics
+# extracted in a session of their own (close_extract.tcl). The swapped copy
+# replaces the routed database that the fill step reads. The swaps aim at
+# 10 ps, because the stage's extraction read the worst path 1.3 ps better
+# than sign-off did in run release11.
+CLOSE_FILES := $(FLOW_MK_DIR)/close.tcl $(FLOW_MK_DIR)/close_extract.tcl $(FLOW_MK_DIR)/close_names.tcl
+CLOSE_ENV   := CLOSE_INPUT_DB=$(FLOW_RESULTS)/5_4_eco.odb CLOSE_SPEF=$(FLOW_RESULTS)/5_5_close.spef
+
+$(FLOW_RESULTS)/5_5_close.odb: $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/eco.key $(CLOSE_FILES) \
+                               $(FLOW_ROOT)/constraints/func.sdc $(FLOW_MK_DIR)/finish.mk
+	env $(CLOSE_ENV) $(ORFS_LATE) run RUN_SCRIPT=$(FLOW_MK_DIR)/close_extract.tcl \
+	  RUN_LOG_NAME_STEM=5_5_close_extract
+	env $(CLOSE_ENV) CLOSE_OUTPUT_DB=$@ FUNC_SDC=$(FLOW_ROOT)/constraints/func.sdc CLOSE_SETUP_MARGIN=10 \
+	  $(ORFS_LATE) run RUN_SCRIPT=$(FLOW_MK_DIR)/close.tcl RUN_LOG_NAME_STEM=5_5_close
+	test -f $@
+	cp $@ $(FLOW_RESULTS)/5_route.odb
+	touch $@
+
+# ------------------------------------------------------------------------------
 # Fill and constraints
 # ------------------------------------------------------------------------------
 
 # The ECO key is rewritten only when the content of an input of the ECO or an
 # earlier stage changes, so it stands for those inputs here.
-$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/eco.key \
-                              $(FLOW_CONFIG) $(FLOW_MK_DIR)/finish.mk
+$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_5_close.odb \
+                              $(FLOW_RESULTS)/eco.key $(FLOW_CONFIG) $(FLOW_MK_DIR)/finish.mk
 	$(ORFS_LATE) do-6_1_fill
 
 $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/6_final.sdc: $(FLOW_RESULTS)/5_route.sdc

@@ -42,7 +42,7 @@ inputs_of() {
     grt)        echo flow/grt_post.tcl flow/grt_shift.tcl ;;
     route)      echo ;;
     eco)        echo flow/eco.tcl ;;
-    final)      echo flow/finish.mk ;;
+    final)      echo flow/finish.mk flow/close.tcl flow/close_extract.tcl flow/close_names.tcl ;;
   esac
 }
 
@@ -56,7 +56,7 @@ prefix_of() {
     grt)        echo "5_1 route.guide" ;;
     route)      echo "5_2 5_3" ;;
     eco)        echo "5_4 5_route" ;;
-    final)      echo "6_" ;;
+    final)      echo "5_5 6_" ;;
   esac
 }
 

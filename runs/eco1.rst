@@ -500,3 +500,16 @@ measured none.
 Not done on this database: the full sign-off run and the own checks. The
 final files of the ``make`` run were still being written when this record
 was closed.
+
+14 End of the ECO
+=================
+
+Release 1.1 was not finished as an ECO. Two defects found later (a
+discarded report lost its ABORTED bit, and the SRAM setup and hold checks
+were not derated in the mode SDCs) needed another RTL and constraint change,
+and both went into a new layout of the whole block from the RTL with the
+peak-floor patch folded in (*Run release11: release 1.1 laid out anew*).
+The ECO stages, the patch and the ECO's sign-off configuration stay in
+``eco/`` as they ran at commit 3f40bf4. They are no longer part of the
+build or of CI, and the routed database of the committed route with the
+held nets kept beside it (section 13) never had a full sign-off run.
