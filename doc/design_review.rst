@@ -80,11 +80,11 @@ its result on the current design is given in section 2.
 2 Results
 =========
 
-The state of each covering test or run is given below. Release 1.0 is the
-``make signoff`` run from a clean checkout (*Run release1: release 1.0 from a
-clean checkout*), which ran the sign-off bench, the gate-level runs and every
-own check on the routed database again. Rows that cite another run or
-target were not rerun by it.
+The state of each covering test or run is given below. Release 1.1 is the
+``make signoff`` run of run release11 (*Run release11: release 1.1 laid out
+anew*), which ran the sign-off bench, the gate-level runs and every own check
+on the routed database of release 1.1. Rows that cite another run or target
+were not rerun by it.
 
 .. table:: Results
 
@@ -94,62 +94,62 @@ target were not rerun by it.
    R1    ``make model`` (part of ``make test``, run in CI) passes at every
          LANES from 12 to 20 and fails on a stream end shifted by one
          sample; sign-off bench run ``energy`` checks all 768 energy words
-         and ``workload`` words 0 to LANES (release 1.0)
+         and ``workload`` words 0 to LANES (release 1.1)
    R2    bench run ``energy`` passes from unknown memory contents; the
          gate-level runs of the synthesized and the routed netlist pass
-         from three random starts and from all ones (release 1.0, gatesim)
+         from three random starts and from all ones (release 1.1, gatesim)
    R3    every bench run checks idle control outputs after reset; the
          four-state check of the RTL (``make xcheck``, in CI) and of the
-         routed netlist (``make xcheck-netlist``, release 1.0) pass, and
+         routed netlist (``make xcheck-netlist``, release 1.1) pass, and
          each fails, as it must, on its faulty input
-   R4    bench run ``resets`` passes (release 1.0)
-   R5    bench run ``resets`` passes (release 1.0)
+   R4    bench run ``resets`` passes (release 1.1)
+   R5    bench run ``resets`` passes (release 1.1)
    R6    bench run ``workload`` passes, three cells over four windows
-         (release 1.0)
+         (release 1.1)
    R7    window_cycles 23,624 at LANES = 12 against the locked 24,654
-         (goal bench_window_cycles, release 1.0)
+         (goal bench_window_cycles, release 1.1)
    R8    ``make model`` passes (in CI); SEARCH_CYCLES lies within the
          schedule plus the drain in every bench run that reports it
-         (release 1.0)
+         (release 1.1)
    R9    constrained and exceptions pass in both modes on the routed
          design, and crossings passes (10 of 10) with the synchronizer,
-         reset and held-data crossings listed (release 1.0)
+         reset and held-data crossings listed (release 1.1)
    R10   the floorplan check passes the region rules on the routed
-         database (release 1.0); the region table of the specification's
+         database (release 1.1); the region table of the specification's
          floorplan section was read from the placed design of run final12
          and was not read again
    R11   utilization read 64.7% on the planned outline (run place12) and
          55.0% at the floorplan on the fixed outline of 227.52 x 170.64 um
-         with the frozen netlist (run place12c); with the revised RTL the
-         floorplan check reads 54.2% at the floorplan and the cell report
-         55.7% on the routed design (release 1.0)
-   R12   partly met: the dfe_clk root chain puts its tree 7.2 ps ahead of
-         core_clk's mean latency at FF, inside the 10 ps match, but the
-         ring_clk tree is 15.7 ps ahead, outside it (release 1.0, own
-         clock report). The plan's fallback covers the miss: hold in mode
-         shift passes at SS, TT and FF (+5.1, +5.0 and +2.2 ps, sign-off
-         slack), the cross-tree hold from ring_clk to core_clk at FF is
-         +20.5 ps (``make alignment``), and the hold-buffer table by clock
-         pair in the integration notes holds 122 buffers on ring_clk to
-         core_clk paths in mode shift
-   R13   closed: every macro leads the registers that drive its inputs by
-         21.7 to 37.2 ps at FF, and core_clk skew is 63.2, 53.5 and 48.8
-         ps at SS, TT and FF (release 1.0, own clock report); the macro
-         inputs keep 11.9 ps of hold at FF in mode shift (``make shift-
-         risk``)
+         with the frozen netlist (run place12c); with the RTL of release
+         1.1 the floorplan check reads 54.4% at the floorplan and the cell
+         report 55.8% on the routed design (release 1.1)
+   R12   met: the root chains put the dfe_clk tree 8.0 ps and the
+         ring_clk tree 5.0 ps ahead of core_clk's mean latency at FF,
+         inside the 10 ps match (release 1.1, own clock report); hold in
+         mode shift passes at SS, TT and FF (+17.3, +11.9 and +7.0 ps,
+         sign-off slack), the cross-tree hold from ring_clk to core_clk
+         at FF is +24.0 ps (``make alignment``), and the hold-buffer table
+         by clock pair in the integration notes holds 88 buffers on
+         ring_clk to core_clk paths in mode shift
+   R13   partly met: eleven macros lead the registers that drive their
+         inputs by 22.5 to 36.6 ps at FF, and capture-store bank 0 by
+         14.2 ps, under the 15 ps floor; core_clk skew is 60.8, 52.5 and
+         49.0 ps at SS, TT and FF (release 1.1, own clock report); the
+         macro inputs keep +7.0 ps of hold at FF in both modes against the
+         derated 55 ps hold time (sign-off slack, ``make shift-risk``)
    R14   floorplan check: every row segment has a tap within 30 um
-         (release 1.0)
+         (release 1.1)
    S1    bench run ``resets`` passes, restore within 140 cycles (release
-         1.0)
-   S2    bench run ``collisions`` passes, window INVALIDATED (release 1.0)
+         1.1)
+   S2    bench run ``collisions`` passes, window INVALIDATED (release 1.1)
    S3    bench run ``energy`` passes, FRESH without NEW_ACCUM (release
-         1.0)
+         1.1)
    S4    ``signoff run`` passes hold in mode shift at SS, TT and FF on the
-         routed design with the ECO, and no scan hop joins two clock trees
-         (release 1.0, sign-off slack and ``make shift-risk``)
+         routed design, and no scan hop joins two clock trees
+         (release 1.1, sign-off slack and ``make shift-risk``)
    S5    floorplan check passes with taps in every channel row (release
-         1.0)
-   S6    bench run ``resets`` passes (release 1.0)
+         1.1)
+   S6    bench run ``resets`` passes (release 1.1)
    ====  =================================================================
 
 3 Review of ECO 1
@@ -195,10 +195,12 @@ Its findings are listed below.
                    address and expected ERR              the bench's register tables       ``peak_floor``
    ====  ========  ====================================  ================================  ==================================
 
-The state of each covering test or run of ECO 1 is given below. The bench
-runs are those of the ECO's sign-off configuration on the patched RTL
-(``make bench-eco1``, in CI), which passed 15 of 15 items with the runs
-``peak_floor`` and ``peak_floor_sweep`` added to the eight of release 1.0.
+The state of each covering test or run of the change is given below. The
+change was first laid out as ECO 1 on the routed database of release 1.0 and
+then, with its patch folded into the RTL and bench, as part of the new layout
+of release 1.1 (*Run release11: release 1.1 laid out anew*). The bench runs
+are those of the sign-off bench (in CI), with the runs ``peak_floor`` and
+``peak_floor_sweep`` beside the eight of release 1.0.
 
 .. table:: Results of the ECO 1 review
 
@@ -216,14 +218,17 @@ runs are those of the ECO's sign-off configuration on the patched RTL
    E4    ``make model`` runs nine floor cases, each shown to fail on a
          faulty model; the specification's section 6.5 and the interface
          carry the rule
-   E5    ``make release1-check`` passes on the start database, the ECO's
-         frozen figures are given in *Run eco1: peak-list floor on
-         release 1.0*, and the scan shift runs through the new chain
-         lengths
-   E6    the floor compare was first mapped for area and missed setup by
-         44.8 ps at SS on extracted wires; it is mapped for delay since,
-         with the result given in the run record
-   E7    the eight bench runs of release 1.0 pass on the patched RTL;
+   E5    the ECO runs kept release 1.0's database, with their frozen
+         figures in *Run eco1: peak-list floor on release 1.0*; release
+         1.1 is a new layout, whose scan stitching places the new flops
+         in the chains of their own clock, and the scan shift of run
+         release11 runs through every chain
+   E6    in the ECO the floor compare was first mapped for area and
+         missed setup by 44.8 ps at SS on extracted wires, and then
+         mapped for delay (*Run eco1*); in release 1.1 it is synthesized
+         with the rest of the RTL, and every path of mode func meets
+         setup at SS in run release11 (+21.1 ps worst)
+   E7    the eight bench runs of release 1.0 pass on the RTL of release 1.1;
          with PEAK_FLOOR written to 0 before each gap (plusarg
          ``+peak_floor_zero``, run once with Verilator outside the
          sign-off configuration) they pass too

@@ -17,39 +17,37 @@ PLL. The DFE stream enters on the west edge, the serving-state port leaves on
 the east edge, and the register ring, the interrupt and the frame strobe are
 on the north edge. The scan port is on the south edge.
 
-Release 1.1 is release 1.0 with ECO 1, which adds register PEAK_FLOOR and
-the peak-list floor (*Run eco1: peak-list floor on release 1.0*). Its pins,
-outline and placement are those of release 1.0. The scan chains, hold
-buffers and clock alignment below are those of release 1.1, from its final
-database, views (``make views``) and alignment report (``make alignment``).
-Release 1.1 is not signed off: its open items are listed in section 12.
-Other figures come from release 1.0, the run that rebuilt the block from a
-clean checkout with ``make signoff`` and signed it off (*Run release1:
-release 1.0 from a clean checkout*).
+Release 1.1 contains register PEAK_FLOOR with the peak-list floor
+(section 6). Every layout and timing figure in these notes comes from its
+routed database, hand-off views (``make views``) and reports, all from run
+release11 (*Run release11: release 1.1 laid out anew*). Release 1.1 is not
+signed off. The sign-off command passed every check of that run, but the
+project's clock report fails because one SRAM macro leads its input
+registers by less than the specification's floor (section 12).
 
 2 Pins
 ======
 
 The signal pins are placed as listed below, read from the LEF abstract of
-release 1.0. Positions are pin centres along the edge, in um from the die origin
-at the southwest corner. Each pin is 24 nm wide and reaches 84 nm into the
-block (core_clk 400 nm).
+run release11. Positions are pin centres along the edge, in um from the die
+origin at the southwest corner. Each pin is 24 nm wide and reaches 84 nm
+into the block (core_clk 400 nm).
 
 .. table:: Signal pins
 
    =====  =====  ==========================  =====================
    Edge   Layer  Pins                        Position (um)
    =====  =====  ==========================  =====================
-   West   M4     ``dfe_rst_n``               y 108.11
-   West   M4     ``dfe_data[63:0]``          y 122.03 to 145.16
-   West   M4     ``dfe_valid``               y 132.01
-   West   M4     ``dfe_clk``                 y 144.88
+   West   M4     ``dfe_rst_n``               y 105.32
+   West   M4     ``dfe_data[63:0]``          y 133.36 to 153.90
+   West   M4     ``dfe_valid``               y 139.12
+   West   M4     ``dfe_clk``                 y 149.39
    East   M4     ``state_out_data[63:0]``    y 133.26 to 145.84
    East   M4     ``state_out_valid``         y 133.36
    East   M4     ``state_out_ready``         y 133.45
    East   M4     ``state_in_data[63:0]``     y 136.43 to 145.55
-   East   M4     ``state_in_valid``          y 137.39
-   East   M4     ``state_in_ready``          y 138.06
+   East   M4     ``state_in_valid``          y 139.21
+   East   M4     ``state_in_ready``          y 138.35
    North  M5     ``ring_clk``                x 100.14
    North  M5     ``frame_strobe``            x 100.24
    North  M5     ``ring_in_data[7:0]``       x 100.33 to 102.06
@@ -91,31 +89,31 @@ relation at the pins is part of the block's timing. In scan shift the tester
 clock drives all three clock pins together.
 
 The latency from each clock pin to the register clock pins is given below,
-in ps, from the routed database and SPEF of release 1.0 with one corner
+in ps, from the routed database and SPEF of run release11 with one corner
 loaded in each openroad session (``make views``). A register's latency is
 taken midway between its early and late arrival under the 5% OCV derates of
 the SDC. The clock pin is driven by an ideal edge, so the delay of the chip's
 own clock driver comes on top.
 
-.. table:: Clock latency at the registers, release 1.0
+.. table:: Clock latency at the registers
 
    ========  =========  ======  =====  =====  =====
    Clock     Registers  Corner  Min    Mean   Max
    ========  =========  ======  =====  =====  =====
-   core_clk  8,430      SS      204.9  227.9  247.1
-   core_clk  8,430      TT      165.6  183.0  199.6
-   core_clk  8,430      FF      145.0  159.5  174.8
-   dfe_clk   2,567      SS      235.5  241.1  247.8
-   dfe_clk   2,567      TT      182.4  187.3  193.7
-   dfe_clk   2,567      FF      153.5  157.9  164.0
-   ring_clk  814        SS      227.7  232.4  244.3
-   ring_clk  814        TT      175.1  179.3  190.2
-   ring_clk  814        FF      146.3  150.2  160.4
+   core_clk  8,463      SS      219.2  229.0  247.6
+   core_clk  8,463      TT      175.1  184.0  200.8
+   core_clk  8,463      FF      152.2  160.6  177.1
+   dfe_clk   2,567      SS      220.7  241.2  246.8
+   dfe_clk   2,567      TT      172.7  187.6  192.9
+   dfe_clk   2,567      FF      146.6  158.3  163.5
+   ring_clk  830        SS      244.7  250.5  263.5
+   ring_clk  830        TT      188.0  193.0  205.1
+   ring_clk  830        FF      156.9  161.5  173.1
    ========  =========  ======  =====  =====  =====
 
-The twelve SRAM clock pins on core_clk lie between 189.9 and 218.8 ps at
-SS, 150.9 and 174.0 ps at TT and 130.1 and 150.0 ps at FF. They lead the
-registers that drive their inputs, so that the macro hold time is met by
+The twelve SRAM clock pins on core_clk lie between 192.5 and 229.2 ps at
+SS, 153.5 and 181.3 ps at TT and 132.7 and 155.9 ps at FF. Each macro leads
+the registers that drive its inputs, so that the macro hold time is met by
 skew. The Liberty views carry each tree as the early minimum and late
 maximum over all its sinks, SRAM pins included, as listed below in ps.
 
@@ -124,9 +122,9 @@ maximum over all its sinks, SRAM pins included, as listed below in ps.
    ========  =============  =============  =============
    Clock     SS min / max   TT min / max   FF min / max
    ========  =============  =============  =============
-   core_clk  186.5 / 252.8  148.3 / 204.0  128.1 / 178.4
-   dfe_clk   230.2 / 252.8  178.7 / 197.2  150.7 / 166.8
-   ring_clk  222.9 / 248.9  171.9 / 193.4  143.9 / 162.9
+   core_clk  189.9 / 252.7  151.4 / 205.4  131.0 / 181.0
+   dfe_clk   215.8 / 252.2  169.2 / 196.5  143.9 / 166.2
+   ring_clk  239.8 / 268.4  184.6 / 208.6  154.4 / 175.9
    ========  =============  =============  =============
 
 3.1 Alignment of the clock pins
@@ -142,8 +140,8 @@ from B to A and the setup slack from A to B, taken negative, and the minimum
 of the hold slack from A to B and the setup slack from B to A.
 
 The worst slacks of the register-to-register paths between the trees are
-listed below, from the routed database and SPEF of release 1.1 (ECO 1, run
-eco1c) with one corner loaded in each session (``make alignment``). A tree is named by its
+listed below, from the routed database and SPEF of run release11 with one
+corner loaded in each session (``make alignment``). A tree is named by its
 clock pin, so in mode ``shift`` the names stand for the three branches of the
 tester clock. The slacks already include the specification's 10 ps hold
 uncertainty and the 5% OCV derates. In mode ``func`` ring_clk is asynchronous,
@@ -157,10 +155,10 @@ The slacks of mode ``func`` are listed below in ps.
    =========  =========  ========  ========  ========  ========  ========  ========
    Launch     Capture    SS setup  SS hold   TT setup  TT hold   FF setup  FF hold
    =========  =========  ========  ========  ========  ========  ========  ========
-   core_clk   dfe_clk    489.1     73.4      567.7     54.0      608.6     36.9
-   core_clk   ring_clk   3542.2    -         3681.1    -         3755.2    -
-   dfe_clk    core_clk   610.5     62.5      689.4     35.9      734.3     14.1
-   ring_clk   core_clk   613.1     -         702.2     -         752.6     -
+   core_clk   dfe_clk    345.1     84.0      452.5     55.6      508.6     36.5
+   core_clk   ring_clk   3540.5    -         3678.8    -         3749.4    -
+   dfe_clk    core_clk   625.1     66.7      705.3     37.8      749.6     16.0
+   ring_clk   core_clk   640.9     -         730.1     -         778.3     -
    =========  =========  ========  ========  ========  ========  ========  ========
 
 The slacks of mode ``shift`` are listed below in ps.
@@ -170,10 +168,10 @@ The slacks of mode ``shift`` are listed below in ps.
    =========  =========  ========  ========  ========  ========  ========  ========
    Launch     Capture    SS setup  SS hold   TT setup  TT hold   FF setup  FF hold
    =========  =========  ========  ========  ========  ========  ========  ========
-   core_clk   dfe_clk    9584.9    73.4      9663.5    54.0      9704.4    36.9
-   core_clk   ring_clk   9345.2    36.3      9489.7    23.9      9565.3    14.8
-   dfe_clk    core_clk   9573.3    62.5      9652.2    35.9      9697.1    14.1
-   ring_clk   core_clk   9518.8    93.5      9619.3    52.9      9677.5    25.8
+   core_clk   dfe_clk    9440.9    84.0      9548.3    55.6      9604.4    36.5
+   core_clk   ring_clk   9351.8    26.1      9493.2    16.4      9564.0    7.9
+   dfe_clk    core_clk   9587.9    66.7      9668.1    37.8      9712.5    16.0
+   ring_clk   core_clk   9543.4    78.1      9646.4    49.1      9704.0    24.0
    =========  =========  ========  ========  ========  ========  ========  ========
 
 The window of each pair of pins follows from them as listed below, in ps.
@@ -183,24 +181,21 @@ The window of each pair of pins follows from them as listed below, in ps.
    ======  ======  =========  =========  ========  ========
    Mode    Corner  Pin A      Pin B      Earliest  Latest
    ======  ======  =========  =========  ========  ========
-   func    SS      core_clk   dfe_clk    -62.5     73.4
-   func    TT      core_clk   dfe_clk    -35.9     54.0
-   func    FF      core_clk   dfe_clk    -14.1     36.9
-   shift   SS      core_clk   dfe_clk    -62.5     73.4
-   shift   SS      core_clk   ring_clk   -93.5     36.3
-   shift   TT      core_clk   dfe_clk    -35.9     54.0
-   shift   TT      core_clk   ring_clk   -52.9     23.9
-   shift   FF      core_clk   dfe_clk    -14.1     36.9
-   shift   FF      core_clk   ring_clk   -25.8     14.8
+   func    SS      core_clk   dfe_clk    -66.7     84.0
+   func    TT      core_clk   dfe_clk    -37.8     55.6
+   func    FF      core_clk   dfe_clk    -16.0     36.5
+   shift   SS      core_clk   dfe_clk    -66.7     84.0
+   shift   SS      core_clk   ring_clk   -78.1     26.1
+   shift   TT      core_clk   dfe_clk    -37.8     55.6
+   shift   TT      core_clk   ring_clk   -49.1     16.4
+   shift   FF      core_clk   dfe_clk    -16.0     36.5
+   shift   FF      core_clk   ring_clk   -24.0     7.9
    ======  ======  =========  =========  ========  ========
 
 The window is narrowest at FF. There dfe_clk may reach its pin at most
-14.1 ps before and 36.9 ps after core_clk in both modes, and in mode
-``shift`` the ring_clk pin at most 25.8 ps before and 14.8 ps after the
-core_clk pin. In release 1.0 the same windows were -14.1 to +29.4 ps and
--20.5 to +17.1 ps. ECO 1 rerouted the leaf nets that took its new flops and
-the nets around its cells, which moved the worst cross-tree paths by a few
-ps. The chip's skew between the pins, at the same edge of the PLL
+16.0 ps before and 36.5 ps after core_clk in both modes, and in mode
+``shift`` the ring_clk pin at most 24.0 ps before and 7.9 ps after the
+core_clk pin. The chip's skew between the pins, at the same edge of the PLL
 or tester clock, must fit inside these windows at every corner.
 
 4 Resets
@@ -274,12 +269,14 @@ Every ring access returns a status byte. The host must check it, repeat an
 access refused with BUSY and treat ERR as a programming fault. The results
 interrupt is a level that stays high until IRQ_CLEAR is written, and a report
 must be acknowledged before the next search ends or it is lost (OVERRUN).
+A report that is discarded passes its ABORTED bit on to the next report that
+is sent (*Ernak-MGS interface*, section 8.3).
 
 A typical gap is programmed as follows:
 
 1. Write NEW_ACCUM to COMMAND when a new cell search begins.
 2. Write DFE_GAIN, DOPPLER_BASE, DOPPLER_STEP, ENERGY_SHIFT, STATE_WORDS,
-   TIMING_ADV and PHASE_ADV, and from release 1.1 PEAK_FLOOR.
+   TIMING_ADV, PHASE_ADV and PEAK_FLOOR.
 3. Write GAP_START, GAP_LENGTH, WIN_START0 to 3 and WINDOW_MASK, then ARM.
 4. On ``results_irq``, read REPORT_STATUS, PEAK0 to PEAK3, STAMP0 to STAMP3
    and SEARCH_CYCLES, then write IRQ_CLEAR.
@@ -287,10 +284,10 @@ A typical gap is programmed as follows:
 The gap must last at least the last window's start plus 147,616 core_clk
 cycles, or that window is reported as MISSED.
 
-From release 1.1, PEAK_FLOOR (0x16) keeps candidates below its value out of
-the peak list, so a report can hold fewer than four valid entries. It is
-taken with the other search parameters when the search starts, so a write
-during a search applies from the next one. A ring reset clears it to 0.
+PEAK_FLOOR (0x16) keeps candidates below its value out of the peak list, so
+a report can hold fewer than four valid entries. It is taken with the other
+search parameters when the search starts, so a write during a search applies
+from the next one. A ring reset clears it to 0.
 
 7 Scan
 ======
@@ -299,35 +296,33 @@ Every flop is in one of 16 chains, and chain n runs from ``scan_in[n]`` to
 ``scan_out[n]``. Each chain stays within one clock domain, so no lockup latch
 is used. The flops are SDFH cells, whose only output is QN, so a chain of odd
 length returns its data inverted. ``scan_en`` high shifts the chains and
-opens every clock gate. The chains of release 1.0 are listed below, with
-their lengths in release 1.1, where ECO 1 added 16 flops to each of chains
-1, 3 and 15.
+opens every clock gate. The chains are listed below, from the scan chain
+file of run release11.
 
-.. table:: Scan chains, release 1.0 and 1.1
+.. table:: Scan chains
 
-   =====  ============================  ========  ===========  ===========
-   Chain  Ports                         Domain    Flops, 1.0   Flops, 1.1
-   =====  ============================  ========  ===========  ===========
-   0      scan_in[0], scan_out[0]       core_clk  766          766
-   1      scan_in[1], scan_out[1]       core_clk  766          782
-   2      scan_in[2], scan_out[2]       core_clk  767          767
-   3      scan_in[3], scan_out[3]       core_clk  766          782
-   4      scan_in[4], scan_out[4]       core_clk  766          766
-   5      scan_in[5], scan_out[5]       core_clk  767          767
-   6      scan_in[6], scan_out[6]       core_clk  766          766
-   7      scan_in[7], scan_out[7]       core_clk  766          766
-   8      scan_in[8], scan_out[8]       core_clk  767          767
-   9      scan_in[9], scan_out[9]       core_clk  766          766
-   10     scan_in[10], scan_out[10]     core_clk  767          767
-   11     scan_in[11], scan_out[11]     dfe_clk   641          641
-   12     scan_in[12], scan_out[12]     dfe_clk   642          642
-   13     scan_in[13], scan_out[13]     dfe_clk   642          642
-   14     scan_in[14], scan_out[14]     dfe_clk   642          642
-   15     scan_in[15], scan_out[15]     ring_clk  814          830
-   =====  ============================  ========  ===========  ===========
+   =====  ============================  ========  =====
+   Chain  Ports                         Domain    Flops
+   =====  ============================  ========  =====
+   0      scan_in[0], scan_out[0]       core_clk  769
+   1      scan_in[1], scan_out[1]       core_clk  769
+   2      scan_in[2], scan_out[2]       core_clk  770
+   3      scan_in[3], scan_out[3]       core_clk  769
+   4      scan_in[4], scan_out[4]       core_clk  769
+   5      scan_in[5], scan_out[5]       core_clk  770
+   6      scan_in[6], scan_out[6]       core_clk  769
+   7      scan_in[7], scan_out[7]       core_clk  769
+   8      scan_in[8], scan_out[8]       core_clk  770
+   9      scan_in[9], scan_out[9]       core_clk  769
+   10     scan_in[10], scan_out[10]     core_clk  770
+   11     scan_in[11], scan_out[11]     dfe_clk   641
+   12     scan_in[12], scan_out[12]     dfe_clk   642
+   13     scan_in[13], scan_out[13]     dfe_clk   642
+   14     scan_in[14], scan_out[14]     dfe_clk   642
+   15     scan_in[15], scan_out[15]     ring_clk  830
+   =====  ============================  ========  =====
 
-The chains hold 11,811 flops in release 1.0 and 11,859 in release 1.1, and
-a full load takes 814 and 830 shift cycles.
+The chains hold 11,860 flops, and a full load takes 830 shift cycles.
 
 8 Keep-out and layers
 =====================
@@ -344,23 +339,26 @@ keep-out, so the chip routes nothing else over the block.
 ===================
 
 The power of the testbench's sustained workload (642.9 us of simulated time),
-from the full sign-off run of release 1.0 at TT, is split as below.
+from the full sign-off in run release11, in mode ``func`` at TT, is split as
+below.
 
-.. table:: Power at the workload, release 1.0
+.. table:: Power at the workload
 
    ===================  ==========
    Part                 Power (mW)
    ===================  ==========
    SRAM macros          49.3
    Clock network        8.2
-   Sequential cells     6.6
-   Combinational cells  2.3
-   Total                66.4
+   Sequential cells     6.7
+   Combinational cells  2.4
+   Total                66.6
    ===================  ==========
 
 The macro figure holds the IR allowance of 3 mW for each of the eleven
 fakeram_256x64 and 2 mW for the fakeram7_128x64 (35 mW in all), which sign-off
-adds to their typical Liberty power.
+adds to their typical Liberty power. The macro power, the total and the drops
+below are therefore estimates. The activity comes from a simulation without
+cell delays, so glitch power is left out.
 
 The grid is fed from supply bumps over the block. Its static drop was taken at
 that power with each rail held at 0.70 V at the bump positions below, as the
@@ -381,21 +379,18 @@ listed below in die coordinates.
    35.32, 85.32, 135.32              32.56, 82.96, 133.36, 183.76         4.16, 54.56, 104.96, 155.36, 205.76
    ================================  ===================================  ===================================
 
-That is 32 VDD and 31 VSS bumps. With them, the block's own drop in release
-1.0 is 2.06% on VDD (14.4 mV) and 2.80% on VSS (19.6 mV), against its
-limit of 3% per rail. The drops of the levels add, so the chip's share of
-each rail's budget must leave room for these figures.
+That is 32 VDD and 31 VSS bumps. With them, the block's own drop is 2.05% on
+VDD (14.3 mV) and 2.78% on VSS (19.5 mV), against its limit of 3% per rail.
+Both are worst at the serving-state macro in the northeast corner. The drops
+of the levels add, so the chip's share of each rail's budget must leave room
+for these figures.
 
 10 Hold buffers
 ===============
 
-The hold buffers of release 1.1 are given for each mode by launch and capture
-clock and by corner, as count (n), area (um2) and share of the standard-cell
-area (%), from ``make hold-table`` on the ECO 1 database (run eco1c). ECO 1
-added no hold buffer, so they are the 1,635 buffers of release 1.0. In mode
-shift at SS one buffer counted under ring_clk to core_clk in release 1.0
-counts under core_clk to core_clk, because the worst hold path through it
-changed.
+The hold buffers are given for each mode by launch and capture clock and by
+corner, as count (n), area (um2) and share of the standard-cell area (%),
+from ``make hold-table`` on the database of run release11.
 
 The hold buffers of mode ``func`` are listed below.
 
@@ -406,15 +401,15 @@ The hold buffers of mode ``func`` are listed below.
    ------------------------------  ---------------------  ---------------------  ---------------------
    Launch          Capture         n      um2      %      n      um2      %      n      um2      %
    ==============  ==============  =====  =======  =====  =====  =======  =====  =====  =======  =====
-   core_clk        core_clk        674    49.13    0.40   674    49.13    0.40   674    49.13    0.40
-   dfe_clk         core_clk        194    14.14    0.11   194    14.14    0.11   196    14.29    0.12
-   dfe_clk         dfe_clk         76     5.54     0.04   76     5.54     0.04   74     5.39     0.04
-   ring_clk        ring_clk        26     1.90     0.02   26     1.90     0.02   26     1.90     0.02
-   input ports     core_clk        271    19.76    0.16   271    19.76    0.16   271    19.76    0.16
-   input ports     dfe_clk         259    18.88    0.15   259    18.88    0.15   259    18.88    0.15
-   input ports     ring_clk        32     2.33     0.02   32     2.33     0.02   32     2.33     0.02
-   no hold path                    103    7.51     0.06   103    7.51     0.06   103    7.51     0.06
-   Total                           1635   119.19   0.97   1635   119.19   0.97   1635   119.19   0.97
+   core_clk        core_clk        699    50.96    0.41   699    50.96    0.41   699    50.96    0.41
+   dfe_clk         core_clk        255    18.59    0.15   255    18.59    0.15   256    18.66    0.15
+   dfe_clk         dfe_clk         63     4.59     0.04   63     4.59     0.04   62     4.52     0.04
+   ring_clk        ring_clk        8      0.58     0.00   8      0.58     0.00   8      0.58     0.00
+   input ports     core_clk        411    29.96    0.24   411    29.96    0.24   411    29.96    0.24
+   input ports     dfe_clk         324    23.62    0.19   324    23.62    0.19   324    23.62    0.19
+   input ports     ring_clk        18     1.31     0.01   18     1.31     0.01   18     1.31     0.01
+   no hold path                    137    9.99     0.08   137    9.99     0.08   137    9.99     0.08
+   Total                           1915   139.60   1.13   1915   139.60   1.13   1915   139.60   1.13
    ==============  ==============  =====  =======  =====  =====  =======  =====  =====  =======  =====
 
 The hold buffers of mode ``shift`` are listed below.
@@ -426,25 +421,25 @@ The hold buffers of mode ``shift`` are listed below.
    ------------------------------  ---------------------  ---------------------  ---------------------
    Launch          Capture         n      um2      %      n      um2      %      n      um2      %
    ==============  ==============  =====  =======  =====  =====  =======  =====  =====  =======  =====
-   core_clk        core_clk        641    46.73    0.38   639    46.58    0.38   639    46.58    0.38
-   core_clk        ring_clk        12     0.87     0.01   12     0.87     0.01   12     0.87     0.01
-   dfe_clk         core_clk        194    14.14    0.11   194    14.14    0.11   196    14.29    0.12
-   dfe_clk         dfe_clk         76     5.54     0.04   76     5.54     0.04   74     5.39     0.04
-   ring_clk        core_clk        120    8.75     0.07   122    8.89     0.07   122    8.89     0.07
+   core_clk        core_clk        698    50.88    0.41   698    50.88    0.41   698    50.88    0.41
+   core_clk        ring_clk        1      0.07     0.00   1      0.07     0.00   1      0.07     0.00
+   dfe_clk         core_clk        255    18.59    0.15   255    18.59    0.15   256    18.66    0.15
+   dfe_clk         dfe_clk         63     4.59     0.04   63     4.59     0.04   62     4.52     0.04
+   ring_clk        core_clk        88     6.42     0.05   88     6.42     0.05   88     6.42     0.05
    ring_clk        ring_clk        3      0.22     0.00   3      0.22     0.00   3      0.22     0.00
-   input ports     core_clk        298    21.72    0.18   298    21.72    0.18   298    21.72    0.18
-   input ports     dfe_clk         259    18.88    0.15   259    18.88    0.15   259    18.88    0.15
-   input ports     ring_clk        32     2.33     0.02   32     2.33     0.02   32     2.33     0.02
-   Total                           1635   119.19   0.97   1635   119.19   0.97   1635   119.19   0.97
+   input ports     core_clk        464    33.83    0.27   464    33.83    0.27   464    33.83    0.27
+   input ports     dfe_clk         324    23.62    0.19   324    23.62    0.19   324    23.62    0.19
+   input ports     ring_clk        19     1.39     0.01   19     1.39     0.01   19     1.39     0.01
+   Total                           1915   139.60   1.13   1915   139.60   1.13   1915   139.60   1.13
    ==============  ==============  =====  =======  =====  =====  =======  =====  =====  =======  =====
 
 A clock is named by the port whose tree clocks the register, so in mode
 ``shift`` the names stand for the three branches of scan_clk. Each buffer is
 counted once in every column, under the worst hold path through it, and the
 row *no hold path* holds the buffers that no hold check of mode ``func``
-crosses. In every column the total is 1,635 buffers of 119.19 um2, which is
-0.97% of the standard-cell area of 12,319.9 um2 in release 1.1, against the
-limit of 8% (985.6 um2). In release 1.0 the area was 12,253.7 um2.
+crosses. In every column the total is 1,915 buffers of 139.60 um2, which is
+1.13% of the standard-cell area of 12,312.4 um2, against the limit of 8%
+(985.0 um2).
 
 11 Hand-off views
 =================
@@ -492,17 +487,17 @@ openroad session that holds the routed database, its SPEF and all three
 corners, after the mode's SDC has been read. Each budget then names its
 reference register as ``-reference_pin``, and the file needs nothing outside
 itself. Times are in ps and capacitances in fF. The reference registers of
-release 1.0 are listed below.
+the views of run release11 are listed below.
 
-.. table:: Reference registers, release 1.0
+.. table:: Reference registers
 
    =====  ========  =================================================================================
    Mode   Clock     Clock pin
    =====  ========  =================================================================================
-   func   core_clk  ``u_correlator.g_group[0].u_group.g_lane[2].u_lane.real_sum[4][1]$_DFF_P_/CLK``
-   func   dfe_clk   ``u_dfe_frontend.g_channel[1].u_halfband.odd_line[7][3]$_SDFFCE_PN0P_/CLK``
-   func   ring_clk  ``u_ring_node.phase_advance[0]$_SDFFE_PP0P_/CLK``
-   shift  scan_clk  ``u_correlator.slot_cycle[6]$_SDFFE_PP0P_/CLK``
+   func   core_clk  ``u_correlator.u_nco_derotator.sum_is[20]$_DFF_P_/CLK``
+   func   dfe_clk   ``u_dfe_frontend.g_channel[2].u_cic.comb_delay1[6]$_SDFFE_PN0P_/CLK``
+   func   ring_clk  ``u_ring_node.energy_value[5]$_SDFFE_PN0P_/CLK``
+   shift  scan_clk  ``u_energy_combiner.old_bin[7]$_SDFF_PP0_/CLK``
    =====  ========  =================================================================================
 
 The timing models are written from the functional hand-off SDC with its
@@ -518,7 +513,7 @@ pin, nothing below M6 in the keep-out), lists every port with timing arcs in
 each Liberty view and holds each data port to its own clock, links the
 netlist with the kit's LEF in openroad and compares its ports with the LEF,
 reads each SDC on the netlist and the SPEF with the functional one. On the
-views of release 1.0 every check passed, for example:
+views of run release11 every check passed, for example:
 
 .. code-block:: text
 
@@ -528,53 +523,59 @@ views of release 1.0 every check passed, for example:
    READ PASS PLL keep-out (0 to 26.16 um) empty below M6: 0 GDS shapes or cells, 0 LEF obstructions
    READ PASS SS 255 of 256 ports with timing arcs, every data port to its own clock, clock ports with tree paths
    READ PASS func session: netlist linked with the kit's LEF, 256 ports as in the LEF
-   READ PASS netlist 91813 instances, 12 SRAM macros
-
-The views of release 1.1 (run eco1c, ``make views`` on the ECO database)
-passed the same read-back, with 92,403 netlist instances.
+   READ PASS netlist 92867 instances, 12 SRAM macros
 
 12 Known risks
 ==============
 
-The thinnest margins of release 1.0 and the assumptions behind them are
-listed below. Each figure comes from the release run. In release 1.1 (run
-eco1c) the thinnest hold margin in mode shift at FF is +1.1 ps, from
-``scan_in[15]`` to the scan input of the first flop of chain 15 (the ECO's
-new chain-15 flops load that flop's ring_clk leaf buffer, which arrives
-4.3 ps later than in release 1.0), and in mode func at FF +5.2 ps; the
-ring_clk tree is 11.9 ps ahead of core_clk's mean latency at FF, and the
-windows of section 3.1 are 51.0 (dfe_clk) and 40.6 (ring_clk, mode
-``shift``) ps wide at FF. Setup at SS is +22.7 ps. Release 1.1 is not
-signed off: routing rules and DRC fail around the patch, and its open
-items stand in the project's pending list.
+The thinnest margins of release 1.1 and the assumptions behind them are
+listed below, from the full sign-off in run release11 (sign-off slack),
+its shift-risk report (``make shift-risk``) and its clock report
+(``make clock-report``). Setup in mode ``func`` at SS keeps +21.1 ps, from
+``lane_select[0]`` to ``real_sum[1][15]`` in lane 3 of correlator group 2.
+The SRAM clock lead below is the one target of the run that is missed.
 
 .. table:: Known risks
 
    ==================================  =============================================================
    Risk                                Figure and effect
    ==================================  =============================================================
-   Shift-mode hold at FF               +2.2 ps, the thinnest margin of the block, from ``scan_in[2]``
-                                       to the scan input of the first flop of chain 2
-                                       (sign-off slack). Chain hops keep +7.2 ps or more and
-                                       no hop joins two clock trees (``make shift-risk``).
-   Functional hold at FF               +5.2 ps, from ``state_out_ready`` to the skid register of
-                                       the serving-state output buffer (sign-off slack).
-   ring_clk ahead of core_clk          The ring_clk tree is 15.7 ps ahead of core_clk's mean
-                                       latency at FF, against the 5 ps aimed at and the 10 ps
-                                       match of the specification. Hold from ring_clk to core_clk
-                                       in mode ``shift`` at FF keeps +20.5 ps, with 122 hold
-                                       buffers on those paths.
-   Typical-only SRAM timing            The macros have one typical Liberty view, derated by 10% at
-                                       every corner, so every path that touches a macro is an
-                                       estimate. The macro inputs keep 11.9 ps of hold at
-                                       FF in mode shift.
-   Clock-pin alignment                 The windows of section 3.1 are 43.5 (dfe_clk) and 37.6 (ring_clk, mode
-                                       ``shift``) ps wide at FF.
+   Functional hold at FF               +7.0 ps, the thinnest margin of the block, from
+                                       ``u_capture_store.crossing_data[29]`` to ``wd_in[29]`` of
+                                       capture-store bank 4 (sign-off slack). The bank 0 input
+                                       ``wd_in[47]`` and the scan input of
+                                       ``u_energy_combiner.u_peak_list.entry_pss[2][0]`` keep
+                                       +7.0 ps as well.
+   Shift-mode hold at FF               +7.0 ps on the same three paths (sign-off slack). Chain
+                                       hops keep +7.0 ps or more, and no hop joins two clock
+                                       trees (``make shift-risk``).
+   SRAM clock lead                     Capture-store bank 0 (``u_capture_store.u_bank0.u_macro``)
+                                       leads the registers that drive its inputs by 14.2 ps at
+                                       FF, under the 15 ps floor of the specification. Hold
+                                       buffers make up the rest, and its inputs keep +7.0 ps of
+                                       hold at FF. The other eleven macros lead by 22.5 to
+                                       36.6 ps.
+   ring_clk ahead of core_clk          On the late arrivals of sign-off (``make shift-risk``), the
+                                       ring_clk tree is 5.0 ps and the dfe_clk tree 8.0 ps ahead
+                                       of core_clk's mean at FF, within the 10 ps match of the
+                                       specification. In mode ``shift`` at FF, hold
+                                       from ring_clk to core_clk keeps +24.0 ps with 88 hold
+                                       buffers on those paths, and from core_clk to ring_clk
+                                       +7.9 ps with one.
+   Typical-only SRAM timing            The macros have one typical Liberty view. Its delays and
+                                       its setup and hold checks are derated by 10% at every
+                                       corner, so the 50 ps setup and hold are timed as 55 ps,
+                                       and every path that touches a macro is an estimate. The
+                                       macro inputs keep +7.0 ps of hold at FF in both modes.
+   Clock-pin alignment                 The windows of section 3.1 are 52.5 (dfe_clk) and 31.9
+                                       (ring_clk, mode ``shift``) ps wide at FF.
                                        The chip's own pin skew and any flat-timing difference
                                        between the block alone and the block in the chip must fit
                                        inside them.
    ==================================  =============================================================
 
-The two thinnest hold margins are on input ports, whose minimum delay of 0
-is counted from the clock edge at the reference register of section 11. An
+The thinnest hold margins on input ports are ``scan_in[15]`` to the scan
+input of the first flop of chain 15 (+7.5 ps in mode ``shift`` at FF) and
+``ring_in_data[7]`` (+11.3 ps in mode ``func`` at FF). Their minimum delay of
+0 is counted from the clock edge at the reference register of section 11. An
 input that the chip changes earlier than that edge eats directly into them.

@@ -13,8 +13,9 @@ Ernak-MGS runs
 Each run that decided something is listed below, with the stage it reached.
 Timing is at SS in ps, with ideal clocks before the clock tree, estimated
 wires up to global routing and extracted wires after it. TNS is in ns. Hold
-is the worst of mode func at FF and, for runs final12, close12, close13 and
-release1, the worst of mode shift (SS for final12, FF for the others).
+is the worst of mode func at FF and, for runs final12, close12, close13,
+release1 and release11, the worst of mode shift (SS for final12, FF for the
+others).
 Area is the standard-cell area after scan replacement, without the macros.
 Overflow and DRC count are given once a run reaches global and detailed
 routing (DRC is the router's count).
@@ -39,6 +40,7 @@ routing (DRC is the router's count).
    eco1b          12     eco     +2.2         0         +1.1      --     --      12,320
    eco1c          12     eco     +22.7        0         +1.1      0      218     12,320
    eco1e          12     eco     --           --        --        0      4       --
+   release11      12     final   +21.1        0         +7.0      0      0       12,312
    =============  =====  ======  ===========  ========  ========  =====  ======  =========
 
 The records below give cause and fix for each. ``signoff.csv`` holds the
@@ -92,3 +94,9 @@ main figures of the last recorded sign-off run, written by ``signoff run
   nets beside the routed ones kept as ordinary nets, checked for routing,
   DRC, LVS and the frozen table only: DRC clean, 4 router markers left
   (sign-off's count).
+- *release11* (``release11.rst``): release 1.1 laid out anew from the RTL
+  with the peak-list floor and the two repairs, whose first final database
+  missed mode func setup by 62.1 ps on the state_out_ready paths and read
+  one net's parasitics in part; a closing stage of threshold swaps and a
+  net rename on the routed database repaired both, and ``make signoff``
+  then ran the full sign-off and the own checks on it.
