@@ -1,6 +1,6 @@
 # ==============================================================================
 # close.tcl
-# Mode func setup on extracted wires by threshold swaps
+# Mode func setup and SRAM lead by threshold swaps
 # ==============================================================================
 
 # The routed-database ECO repairs hold in mode shift only. What setup then
@@ -70,6 +70,62 @@ for { set pass 1 } { $pass <= 10 } { incr pass } {
     break
   }
 }
+
+# SRAM clock lead
+# A macro whose clock leads the registers that drive its inputs by less than
+# the floor gets the leaf buffers of those registers swapped to their LVT
+# twins, which delays their clock by a few ps on the same footprint. The
+# capture-store banks share their input registers, so every bank gains the
+# same lead. The lead is read from early arrivals here, which put it 23 to
+# 38% under the late arrivals of the clock report at FF in run release11, so
+# the floor is given apart from the report's 15 ps.
+proc close_mean_arrival { pins } {
+  set values {}
+  foreach pin $pins {
+    lappend values [sta::pin_property $pin arrival_min_rise]
+  }
+  return [expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }]
+}
+
+set leaf_buffers [dict create]
+foreach inst [$block getInsts] {
+  if { ![string match fakeram* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set name       [$inst getName]
+  set clock_pin  [get_pins $name/clk]
+  set inputs     [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  set registers  {}
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    if { [get_full_name $start] ne [get_full_name $clock_pin] && [get_property $start is_register_clock] } {
+      lappend registers $start
+    }
+  }
+  set lead [expr { [close_mean_arrival $registers] - [sta::pin_property $clock_pin arrival_min_rise] }]
+  utl::info FLW 8175 [format "%s leads its %d input registers by %.1f ps (early arrivals)." \
+    $name [llength $registers] $lead]
+  if { $lead >= $::env(CLOSE_LEAD_FLOOR) } {
+    continue
+  }
+  foreach register $registers {
+    set driver [get_pins -of_objects [get_nets -of_objects $register] -filter "direction == output"]
+    set leaf [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    dict set leaf_buffers [$leaf getName] $leaf
+  }
+}
+set lvt_masters [dict create]
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    dict set lvt_masters [$master getName] $master
+  }
+}
+dict for {name inst} $leaf_buffers {
+  if { [regexp {^(BUF.*_ASAP7_75t_)(SL|R)$} [[$inst getMaster] getName] -> base flavor]
+       && [dict exists $lvt_masters ${base}L] } {
+    $inst swapMaster [dict get $lvt_masters ${base}L]
+  }
+}
+utl::info FLW 8176 "[dict size $leaf_buffers] leaf buffers of registers that drive a macro with too little lead."
 
 set swapped 0
 foreach inst [$block getInsts] {

@@ -23,12 +23,14 @@ flow-final-files: $(FINAL_OUTPUTS)
 # Mode func setup
 # ------------------------------------------------------------------------------
 
-# The routed-database ECO repairs mode shift alone. Setup in mode func is then
-# met by threshold swaps on the ECO's database (close.tcl), with parasitics
-# extracted in a session of their own (close_extract.tcl). The swapped copy
-# replaces the routed database that the fill step reads. The swaps aim at
-# 10 ps, because the stage's extraction read the worst path 1.3 ps better
-# than sign-off did in run release11.
+# The routed-database ECO repairs mode shift alone. Setup in mode func and
+# the SRAM clock lead are then met by threshold swaps on the ECO's database
+# (close.tcl), with parasitics extracted in a session of their own
+# (close_extract.tcl). The swapped copy replaces the routed database that the
+# fill step reads. The setup swaps aim at 10 ps, because the stage's
+# extraction read the worst path 1.3 ps better than sign-off did in run
+# release11. The lead floor of 12 ps on the session's early arrivals took
+# only the bank whose lead the clock report put under 15 ps at FF there.
 CLOSE_FILES := $(FLOW_MK_DIR)/close.tcl $(FLOW_MK_DIR)/close_extract.tcl $(FLOW_MK_DIR)/close_names.tcl
 CLOSE_ENV   := CLOSE_INPUT_DB=$(FLOW_RESULTS)/5_4_eco.odb CLOSE_SPEF=$(FLOW_RESULTS)/5_5_close.spef
 
@@ -36,7 +38,8 @@ $(FLOW_RESULTS)/5_5_close.odb: $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/eco.k
                                $(FLOW_ROOT)/constraints/func.sdc $(FLOW_MK_DIR)/finish.mk
 	env $(CLOSE_ENV) $(ORFS_LATE) run RUN_SCRIPT=$(FLOW_MK_DIR)/close_extract.tcl \
 	  RUN_LOG_NAME_STEM=5_5_close_extract
-	env $(CLOSE_ENV) CLOSE_OUTPUT_DB=$@ FUNC_SDC=$(FLOW_ROOT)/constraints/func.sdc CLOSE_SETUP_MARGIN=10 \
+	env $(CLOSE_ENV) CLOSE_OUTPUT_DB=$@ FUNC_SDC=$(FLOW_ROOT)/constraints/func.sdc \
+	  CLOSE_SETUP_MARGIN=10 CLOSE_LEAD_FLOOR=12 \
 	  $(ORFS_LATE) run RUN_SCRIPT=$(FLOW_MK_DIR)/close.tcl RUN_LOG_NAME_STEM=5_5_close
 	test -f $@
 	cp $@ $(FLOW_RESULTS)/5_route.odb
