@@ -126,17 +126,18 @@ were not rerun by it.
    R12   met: the root chains put the dfe_clk tree 8.0 ps and the
          ring_clk tree 5.0 ps ahead of core_clk's mean latency at FF,
          inside the 10 ps match (release 1.1, own clock report); hold in
-         mode shift passes at SS, TT and FF (+17.3, +11.9 and +7.0 ps,
+         mode shift passes at SS, TT and FF (+16.2, +10.9 and +6.6 ps,
          sign-off slack), the cross-tree hold from ring_clk to core_clk
          at FF is +24.0 ps (``make alignment``), and the hold-buffer table
          by clock pair in the integration notes holds 88 buffers on
          ring_clk to core_clk paths in mode shift
-   R13   partly met: eleven macros lead the registers that drive their
-         inputs by 22.5 to 36.6 ps at FF, and capture-store bank 0 by
-         14.2 ps, under the 15 ps floor; core_clk skew is 60.8, 52.5 and
-         49.0 ps at SS, TT and FF (release 1.1, own clock report); the
-         macro inputs keep +7.0 ps of hold at FF in both modes against the
-         derated 55 ps hold time (sign-off slack, ``make shift-risk``)
+   R13   closed: every macro leads the registers that drive its inputs
+         by 16.5 to 36.6 ps at FF, capture-store bank 0 only once the
+         closing stage has delayed the clock of its input registers, and
+         core_clk skew is 66.1, 54.9 and 49.0 ps at SS, TT and FF (release
+         1.1, own clock report); the macro inputs keep +7.8 ps of hold or
+         more at FF in mode shift against the derated 55 ps hold time
+         (``make shift-risk``)
    R14   floorplan check: every row segment has a tap within 30 um
          (release 1.1)
    S1    bench run ``resets`` passes, restore within 140 cycles (release

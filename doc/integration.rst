@@ -20,10 +20,8 @@ on the north edge. The scan port is on the south edge.
 Release 1.1 contains register PEAK_FLOOR with the peak-list floor
 (section 6). Every layout and timing figure in these notes comes from its
 routed database, hand-off views (``make views``) and reports, all from run
-release11 (*Run release11: release 1.1 laid out anew*). Release 1.1 is not
-signed off. The sign-off command passed every check of that run, but the
-project's clock report fails because one SRAM macro leads its input
-registers by less than the specification's floor (section 12).
+release11 (*Run release11: release 1.1 laid out anew*), in which release
+1.1 signed off.
 
 2 Pins
 ======
@@ -100,8 +98,8 @@ own clock driver comes on top.
    ========  =========  ======  =====  =====  =====
    Clock     Registers  Corner  Min    Mean   Max
    ========  =========  ======  =====  =====  =====
-   core_clk  8,463      SS      219.2  229.0  247.6
-   core_clk  8,463      TT      175.1  184.0  200.8
+   core_clk  8,463      SS      219.2  229.0  253.1
+   core_clk  8,463      TT      175.1  184.1  203.9
    core_clk  8,463      FF      152.2  160.6  177.1
    dfe_clk   2,567      SS      220.7  241.2  246.8
    dfe_clk   2,567      TT      172.7  187.6  192.9
@@ -122,7 +120,7 @@ maximum over all its sinks, SRAM pins included, as listed below in ps.
    ========  =============  =============  =============
    Clock     SS min / max   TT min / max   FF min / max
    ========  =============  =============  =============
-   core_clk  189.9 / 252.7  151.4 / 205.4  131.0 / 181.0
+   core_clk  189.9 / 257.8  151.4 / 207.7  131.0 / 181.0
    dfe_clk   215.8 / 252.2  169.2 / 196.5  143.9 / 166.2
    ring_clk  239.8 / 268.4  184.6 / 208.6  154.4 / 175.9
    ========  =============  =============  =============
@@ -157,7 +155,7 @@ The slacks of mode ``func`` are listed below in ps.
    =========  =========  ========  ========  ========  ========  ========  ========
    core_clk   dfe_clk    345.1     84.0      452.5     55.6      508.6     36.5
    core_clk   ring_clk   3540.5    -         3678.8    -         3749.4    -
-   dfe_clk    core_clk   625.1     66.7      705.3     37.8      749.6     16.0
+   dfe_clk    core_clk   625.1     66.7      705.3     36.0      749.6     13.5
    ring_clk   core_clk   640.9     -         730.1     -         778.3     -
    =========  =========  ========  ========  ========  ========  ========  ========
 
@@ -170,7 +168,7 @@ The slacks of mode ``shift`` are listed below in ps.
    =========  =========  ========  ========  ========  ========  ========  ========
    core_clk   dfe_clk    9440.9    84.0      9548.3    55.6      9604.4    36.5
    core_clk   ring_clk   9351.8    26.1      9493.2    16.4      9564.0    7.9
-   dfe_clk    core_clk   9587.9    66.7      9668.1    37.8      9712.5    16.0
+   dfe_clk    core_clk   9587.9    66.7      9668.1    36.0      9712.5    13.5
    ring_clk   core_clk   9543.4    78.1      9646.4    49.1      9704.0    24.0
    =========  =========  ========  ========  ========  ========  ========  ========
 
@@ -182,18 +180,18 @@ The window of each pair of pins follows from them as listed below, in ps.
    Mode    Corner  Pin A      Pin B      Earliest  Latest
    ======  ======  =========  =========  ========  ========
    func    SS      core_clk   dfe_clk    -66.7     84.0
-   func    TT      core_clk   dfe_clk    -37.8     55.6
-   func    FF      core_clk   dfe_clk    -16.0     36.5
+   func    TT      core_clk   dfe_clk    -36.0     55.6
+   func    FF      core_clk   dfe_clk    -13.5     36.5
    shift   SS      core_clk   dfe_clk    -66.7     84.0
    shift   SS      core_clk   ring_clk   -78.1     26.1
-   shift   TT      core_clk   dfe_clk    -37.8     55.6
+   shift   TT      core_clk   dfe_clk    -36.0     55.6
    shift   TT      core_clk   ring_clk   -49.1     16.4
-   shift   FF      core_clk   dfe_clk    -16.0     36.5
+   shift   FF      core_clk   dfe_clk    -13.5     36.5
    shift   FF      core_clk   ring_clk   -24.0     7.9
    ======  ======  =========  =========  ========  ========
 
 The window is narrowest at FF. There dfe_clk may reach its pin at most
-16.0 ps before and 36.5 ps after core_clk in both modes, and in mode
+13.5 ps before and 36.5 ps after core_clk in both modes, and in mode
 ``shift`` the ring_clk pin at most 24.0 ps before and 7.9 ps after the
 core_clk pin. The chip's skew between the pins, at the same edge of the PLL
 or tester clock, must fit inside these windows at every corner.
@@ -351,7 +349,7 @@ below.
    Clock network        8.2
    Sequential cells     6.7
    Combinational cells  2.4
-   Total                66.6
+   Total                66.5
    ===================  ==========
 
 The macro figure holds the IR allowance of 3 mW for each of the eleven
@@ -533,28 +531,27 @@ listed below, from the full sign-off in run release11 (sign-off slack),
 its shift-risk report (``make shift-risk``) and its clock report
 (``make clock-report``). Setup in mode ``func`` at SS keeps +21.1 ps, from
 ``lane_select[0]`` to ``real_sum[1][15]`` in lane 3 of correlator group 2.
-The SRAM clock lead below is the one target of the run that is missed.
 
 .. table:: Known risks
 
    ==================================  =============================================================
    Risk                                Figure and effect
    ==================================  =============================================================
-   Functional hold at FF               +7.0 ps, the thinnest margin of the block, from
-                                       ``u_capture_store.crossing_data[29]`` to ``wd_in[29]`` of
-                                       capture-store bank 4 (sign-off slack). The bank 0 input
-                                       ``wd_in[47]`` and the scan input of
-                                       ``u_energy_combiner.u_peak_list.entry_pss[2][0]`` keep
-                                       +7.0 ps as well.
-   Shift-mode hold at FF               +7.0 ps on the same three paths (sign-off slack). Chain
-                                       hops keep +7.0 ps or more, and no hop joins two clock
-                                       trees (``make shift-risk``).
-   SRAM clock lead                     Capture-store bank 0 (``u_capture_store.u_bank0.u_macro``)
-                                       leads the registers that drive its inputs by 14.2 ps at
-                                       FF, under the 15 ps floor of the specification. Hold
-                                       buffers make up the rest, and its inputs keep +7.0 ps of
-                                       hold at FF. The other eleven macros lead by 22.5 to
-                                       36.6 ps.
+   Shift-mode hold at FF               +6.6 ps, the thinnest margin of the block, from
+                                       ``scan_in[15]`` to the scan input of
+                                       ``u_ring_node.mirror_peak[3][6]``, the first flop of chain
+                                       15 (sign-off slack). Chain hops keep +7.0 ps or more, and
+                                       no hop joins two clock trees (``make shift-risk``).
+   Functional hold at FF               +7.0 ps, from ``u_energy_combiner.u_peak_list.``
+                                       ``entry_pss[0][1]`` to the scan input of
+                                       ``entry_pss[2][0]`` (sign-off slack).
+   SRAM clock lead                     Every macro leads the registers that drive its inputs by
+                                       16.5 to 36.6 ps at FF, against the 15 ps floor of the
+                                       specification. Capture-store bank 0 leads by 16.5 ps only
+                                       because the closing stage delays the clock of the
+                                       capture store's input registers (LVT leaf buffers). The
+                                       macro inputs keep +7.8 ps of hold or more at FF in mode
+                                       shift (``make shift-risk``).
    ring_clk ahead of core_clk          On the late arrivals of sign-off (``make shift-risk``), the
                                        ring_clk tree is 5.0 ps and the dfe_clk tree 8.0 ps ahead
                                        of core_clk's mean at FF, within the 10 ps match of the
@@ -565,17 +562,16 @@ The SRAM clock lead below is the one target of the run that is missed.
    Typical-only SRAM timing            The macros have one typical Liberty view. Its delays and
                                        its setup and hold checks are derated by 10% at every
                                        corner, so the 50 ps setup and hold are timed as 55 ps,
-                                       and every path that touches a macro is an estimate. The
-                                       macro inputs keep +7.0 ps of hold at FF in both modes.
-   Clock-pin alignment                 The windows of section 3.1 are 52.5 (dfe_clk) and 31.9
+                                       and every path that touches a macro is an estimate.
+   Clock-pin alignment                 The windows of section 3.1 are 50.0 (dfe_clk) and 31.9
                                        (ring_clk, mode ``shift``) ps wide at FF.
                                        The chip's own pin skew and any flat-timing difference
                                        between the block alone and the block in the chip must fit
                                        inside them.
    ==================================  =============================================================
 
-The thinnest hold margins on input ports are ``scan_in[15]`` to the scan
-input of the first flop of chain 15 (+7.5 ps in mode ``shift`` at FF) and
-``ring_in_data[7]`` (+11.3 ps in mode ``func`` at FF). Their minimum delay of
+The thinnest hold margin on an input port is that of ``scan_in[15]`` to
+the scan input of the first flop of chain 15 (+6.6 ps in mode ``shift`` at
+FF). Their minimum delay of
 0 is counted from the clock edge at the reference register of section 11. An
 input that the chip changes earlier than that edge eats directly into them.

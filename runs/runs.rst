@@ -40,7 +40,7 @@ routing (DRC is the router's count).
    eco1b          12     eco     +2.2         0         +1.1      --     --      12,320
    eco1c          12     eco     +22.7        0         +1.1      0      218     12,320
    eco1e          12     eco     --           --        --        0      4       --
-   release11      12     final   +21.1        0         +7.0      0      0       12,312
+   release11      12     final   +21.1        0         +6.6      0      0       12,312
    =============  =====  ======  ===========  ========  ========  =====  ======  =========
 
 The records below give cause and fix for each. ``signoff.csv`` holds the
@@ -98,5 +98,6 @@ main figures of the last recorded sign-off run, written by ``signoff run
   with the peak-list floor and the two repairs, whose first final database
   missed mode func setup by 62.1 ps on the state_out_ready paths and read
   one net's parasitics in part; a closing stage of threshold swaps and a
-  net rename on the routed database repaired both, and ``make signoff``
-  then ran the full sign-off and the own checks on it.
+  net rename on the routed database repaired both, a lead step in the same
+  stage then brought the SRAM clock lead of capture-store bank 0 from 14.2
+  to 16.5 ps at FF, and ``make signoff`` signed the block off.

@@ -27,17 +27,17 @@ derate the SRAM setup and hold checks by 10%, so every macro input is timed
 against 55 ps. The block was laid out anew from this RTL with the scripts of
 release 1.0 and a closing stage on the routed database, which swaps cells to
 SLVT twins of the same footprint where mode func misses setup (run
-release11, *Run release11: release 1.1 laid out anew*).
+release11, *Run release11: release 1.1 laid out anew*). The same stage
+delays the clock of the capture store's input registers where a macro's
+clock lead falls short.
 
-Release 1.1 is not signed off. The full sign-off run of `make signoff`
-(run release11, commit 84c9cd0) ended `SIGNOFF PASS ernak_mgs: 29 passed;
-not applicable: frozen, antenna, rebuilt, levels, faults`, and every own
-check and self-test passed but one. The clock report finds the clock of
-capture-store bank 0 leading its input registers by 14.2 ps at FF, against
-the 15 ps floor of the clock-tree plan (*Ernak-MGS specification*, section
-11), so `make signoff` ended with an error. That macro's inputs still meet
-hold at FF with the derated 55 ps hold time (+7.0 ps). The miss stands in
-`signoff/pending` with its figure.
+Release 1.1 is signed off. `make signoff` at commit 3f38ca8 (run
+release11) ended with exit status 0: its full sign-off run gave `SIGNOFF
+PASS ernak_mgs: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults`, and every own check and self-test passed. The flow stages
+up to the routed-database ECO were reused there, by their keys, from the
+same build folder, where they had run from an empty folder at commit
+3d98ea5 with the same inputs.
 
 ECO 1, which first added PEAK_FLOOR as a change of release 1.0's routed
 database, is no longer built. Its stages, patch and sign-off configuration
@@ -46,7 +46,7 @@ built by `make signoff` at commit 0cbca75 (*Run release1: release 1.0 from a
 clean checkout*).
 
 Targets against measured results. Every figure comes from run release11:
-the full sign-off run of `make signoff` at commit 84c9cd0, the own checks of
+the full sign-off run of `make signoff` at commit 3f38ca8, the own checks of
 the same run, and `make views`, `make alignment` and `make bench-lanes` on
 the same database and RTL.
 
@@ -60,16 +60,16 @@ the same database and RTL.
 | Equivalence, RTL to final netlist | equal | 6 of 6 | `signoff` equiv | met |
 | RTL against final netlist, register by register | all match | 7 of 7 items | `signoff` rtl | met |
 | Setup and hold, mode func, SS/TT/FF | no violation | setup +21.1 ps SS; hold +30.2 / +15.2 / +7.0 ps | `signoff` slack | met |
-| Setup and hold, mode shift, SS/TT/FF | no violation | hold +17.3 / +11.9 / +7.0 ps | `signoff` slack | met |
+| Setup and hold, mode shift, SS/TT/FF | no violation | hold +16.2 / +10.9 / +6.6 ps | `signoff` slack | met |
 | Slew, capacitance, fanout | Liberty and SDC limits | no pin over a limit (13 of 13 items) | `signoff` electrical | met |
 | Crossings | all listed and verified | 10 of 10 | `signoff` crossings | met |
 | Clock-tree slew at every tree pin | 80 ps (SDC) | 53.9 ps SS | `make clock-report` | met |
-| Insertion delay, core_clk / dfe_clk | 350 ps | 285.4 / 270.8 ps SS | `make clock-report` | met |
-| Skew, core_clk / dfe_clk / ring_clk | 80 ps | 60.8 / 28.5 / 20.2 ps SS | `make clock-report` | met |
-| SRAM clock lead at FF | 15 ps or more | 11 of 12; capture-store bank 0 leads by 14.2 ps | `make clock-report` | missed by 0.8 ps |
+| Insertion delay, core_clk / dfe_clk | 350 ps | 290.7 / 270.8 ps SS | `make clock-report` | met |
+| Skew, core_clk / dfe_clk / ring_clk | 80 ps | 66.1 / 28.5 / 20.2 ps SS | `make clock-report` | met |
+| SRAM clock lead at FF | 15 ps or more | all 12, 16.5 to 36.6 ps | `make clock-report` | met |
 | dfe_clk and ring_clk mean latency against core_clk, FF | within 10 ps (*Ernak-MGS specification*, section 9) | dfe_clk 8.0 ps ahead; ring_clk 4.9 ps ahead | `make clock-report` | met |
 | Hold buffers | under 8% of cell area | 1,915 buffers, 139.6 um2, 1.13% | `make hold-table` | met |
-| Shift-mode hold on chain hops and SRAM inputs, FF | no violation | worst hop +7.0 ps, worst SRAM input +7.0 ps (55 ps hold time) | `make shift-risk` | met |
+| Shift-mode hold on chain hops and SRAM inputs, FF | no violation | worst hop +7.0 ps, worst SRAM input +7.8 ps (55 ps hold time) | `make shift-risk` | met |
 | SLVT share | 35% of cells | 17.8% | `make cell-report` | met |
 | Utilization, own definition | 54% at floorplan | 54.4% floorplan, 55.8% routed | floorplan check, cell report | met at floorplan |
 | Floorplan and scan rules | pass | pass, 11,860 scan flops in 16 chains | floorplan check | met |
@@ -78,7 +78,7 @@ the same database and RTL.
 | Router violations, routing rules | 0 | 0 (6 of 6 items) | `signoff` routing | met |
 | DRC | clean | 0 errors (258 rules) | `signoff` drc | met |
 | LVS, routing trace | clean | 7 of 7 items | `signoff` lvs | met |
-| Power at the workload, TT | reported | 66.6 mW (leakage 1.8 mW) | `signoff` power | figure |
+| Power at the workload, TT | reported | 66.5 mW (leakage 1.8 mW) | `signoff` power | figure |
 | Static IR drop | 3% per rail | 2.05% VDD, 2.78% VSS | `signoff` ir | met |
 | Hand-off views | built and read back | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC of both modes; read PASS | `make views` | met |
 | Cells | about 50,000 | 89,572 at synthesis, 92,855 routed | `signoff` size, cell report | over, see below |
@@ -119,24 +119,19 @@ once, under the worst hold path through it.
 | total | 1,915 | 139.6 | 1.13% (limit 8%) |
 
 Closed on release 1.1 (run release11): every check of the sign-off
-command, and every own check and self-test except the SRAM clock lead.
-Open, and listed in `signoff/pending` or the integration notes (section
-12):
+command and every own check with its self-test. Open, and listed in the
+integration notes (section 12):
 
-- The clock of capture-store bank 0 leads its input registers by 14.2 ps
-  at FF, against the 15 ps floor. It reaches the macro through three
-  repeaters and arrives 11 to 18 ps after the other capture-store macros.
-  Only a change of the clock tree can move it, and the tree was not built
-  again.
-- `make signoff` at commit 84c9cd0 reused the stages that the same build
-  folder held from the flow of commit 3d98ea5 (run from an empty folder)
-  and from the closing stage added at commit c6235cb, by their keys. It has
-  not run end to end from an empty folder at the final commit.
+- `make signoff` at commit 3f38ca8 reused the flow stages up to the
+  routed-database ECO, which had run from an empty folder at commit
+  3d98ea5, by their keys. It has not run end to end from an empty folder at
+  one commit, and no `--release` run was made on this database.
 - Survivor 19 of the mutant draw is still counted by the sign-off mutant
   check. It has its own test (`make lane-gates`) and no proof.
-- The thinnest hold margins are +7.0 ps at FF: the capture-store write
-  data into bank 4 (mode func and shift), a scan hop of chain 4, and the
-  bank 0 write data. Setup at SS keeps +21.1 ps.
+- The thinnest hold margins are +6.6 ps in mode shift at FF, from
+  `scan_in[15]` to the head of chain 15, and +7.0 ps in mode func at FF on
+  a scan hop of the peak list. The first rests on the 0 ps minimum input
+  delay. Setup at SS keeps +21.1 ps.
 - The pins of the DFE stream, `dfe_rst_n` and the state input handshake
   moved along their edges by up to 11.3 um against release 1.0, because
   the pin placer sets each pin's place on its edge from the placed cells.
@@ -144,8 +139,9 @@ Open, and listed in `signoff/pending` or the integration notes (section
   2).
 - The SRAM timing views are typical only, so every path that touches a
   macro is an estimate.
-- The sign-off bench takes about 12 minutes to build, most of it the
-  compile of the bench's main process, which each new run makes longer.
+- The sign-off bench check took 356 s in the CI dry run and 728 s in a
+  sign-off run, most of it the compile of the bench's main process, which
+  each new bench run makes longer.
 
 ## Repository
 
@@ -182,7 +178,9 @@ signoff/ernak_mgs.toml --only lock,design,bench,mutants,coverage`. Beside
 these, it takes the flow through global placement with the scan chains
 stitched, holds that database to its constraints and supplies
 (`flow-gate`), runs `signoff run --early` on it, and runs the floorplan
-check and its self-test on a deliberately faulty database.
+check and its self-test on a deliberately faulty database. A dry run of
+`.ci/run` from a clean clone of commit 84c9cd0 in a bare environment
+(`env -i`, empty HOME) passed in 13 min 23 s, beside a sign-off run.
 
 The release command is `make signoff` with no arguments. It runs the flow
 from synthesis to GDS (`flow-final`), the full sign-off run, and every own
