@@ -210,6 +210,12 @@ both sizes on the report sender without its held flag:
    BENCH LANES SELFTEST PASS 12: BENCH FAIL at 145417.240 ns, core cycle 160824: gap C: gap D: REPORT_STATUS 00002000, expected 00003000
    BENCH LANES SELFTEST PASS 20: BENCH FAIL at 145417.240 ns, core cycle 160824: gap C: gap D: REPORT_STATUS 00002000, expected 00003000
 
+A release run on the same database at commit 0bdfb23 (``signoff run
+signoff/ernak_mgs.toml --release -j 8``, 33 min, beside a CI dry run) ended
+``SIGNOFF PASS ernak_mgs: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults``. An earlier release run, on the database of the
+first closing stage, was stopped when the lead step changed it.
+
 The hand-off views of the final database were written and read back
 (``make views``, READ PASS). Before the closing stage the same read-back had
 failed on the net whose parasitics were read in part.
@@ -260,9 +266,6 @@ set on global-route wires landed 5.0 ps ahead of core_clk instead of
   commit. The flow ran from an empty folder at commit 3d98ea5, and the runs
   at commits c6235cb, 84c9cd0 and 3f38ca8 reused its stages up to the ECO
   by their keys (their inputs did not change between the commits).
-- No ``--release`` run was made on the final database. One was started on
-  the database of the first closing stage and stopped when the lead step
-  changed it.
 - No second run was made, so the repeatability of this flow with the
   closing stage was not shown.
 - Several pins of the west edge and two of the east edge moved along their

@@ -125,7 +125,8 @@ integration notes (section 12):
 - `make signoff` at commit 3f38ca8 reused the flow stages up to the
   routed-database ECO, which had run from an empty folder at commit
   3d98ea5, by their keys. It has not run end to end from an empty folder at
-  one commit, and no `--release` run was made on this database.
+  one commit. A `--release` run on the same database at commit 0bdfb23
+  also ended `SIGNOFF PASS ernak_mgs: 29 passed`.
 - Survivor 19 of the mutant draw is still counted by the sign-off mutant
   check. It has its own test (`make lane-gates`) and no proof.
 - The thinnest hold margins are +6.6 ps in mode shift at FF, from
@@ -139,9 +140,10 @@ integration notes (section 12):
   2).
 - The SRAM timing views are typical only, so every path that touches a
   macro is an estimate.
-- The sign-off bench check took 356 s in the CI dry run and 728 s in a
-  sign-off run, most of it the compile of the bench's main process, which
-  each new bench run makes longer.
+- The sign-off bench check took 356 s in the CI dry run and 393 s in the
+  final sign-off run (728 s in an earlier one beside other jobs), most of
+  it the compile of the bench's main process, which each new bench run
+  makes longer.
 
 ## Repository
 
@@ -179,8 +181,8 @@ these, it takes the flow through global placement with the scan chains
 stitched, holds that database to its constraints and supplies
 (`flow-gate`), runs `signoff run --early` on it, and runs the floorplan
 check and its self-test on a deliberately faulty database. A dry run of
-`.ci/run` from a clean clone of commit 84c9cd0 in a bare environment
-(`env -i`, empty HOME) passed in 13 min 23 s, beside a sign-off run.
+`.ci/run` from a clean clone of commit 0bdfb23 in a bare environment
+(`env -i`, empty HOME) passed in 9 min 37 s, beside an 8-job sign-off run.
 
 The release command is `make signoff` with no arguments. It runs the flow
 from synthesis to GDS (`flow-final`), the full sign-off run, and every own
